@@ -481,7 +481,7 @@ Tile outline
 ------------
 
 Utilisation is the standard-cell area, with scan flops and tap cells and without fill or decap, over the core area.
-The tile's outline is fixed at RTL freeze from the placed, scan-inserted tile of the first full pass, so that this
+The tile's outline was fixed at RTL freeze from the placed, scan-inserted tile of the first full pass, so that this
 placement is at 58%, and the final routed figure is reported beside it. The first estimate runs as follows.
 
 .. list-table::
@@ -959,10 +959,16 @@ Results so far
      - 540.432 x 261.900 um
      - ``make top-congestion``
 
-The tile's cell counts are given under `Queue depth`_. The floorplan script sizes the outline from the synthesised
-netlist, so it follows the RTL until the outline is fixed at RTL freeze. RTL freeze has not been declared yet, because
-the routed tile still misses setup by 256 ps on the path from the conflict prediction into the issue register, and
-flat timing of the top after its clock tree misses on the SRAM read data into a tile's return register. Either may
-still call for an RTL change (taking the bank compare out of the cycle that loads R, or registering the return
-select in the spine, which would make the load latency 8 cycles). The top's timing, power and IR drop and the wire
-delays across the tile boundary are still estimates.
+The tile's cell counts are given under `Queue depth`_. The top's timing, power and IR drop and the wire delays across
+the tile boundary are still estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen. The tile outline is 124.848 x 63.720 um (core 122.688 x 61.560 um), where the placed tile at
+``QUEUE_DEPTH`` 28 is at 58.1%, and the die is 540.432 x 261.900 um. The two paths that the first full pass showed over
+budget were read before the freeze. The tile met setup after its clock tree and lost it to routing detours around
+its hold buffers, and the read-data miss of the top came from a bank clock 300 ps late, so neither asked for an RTL
+change (runs/rtl_freeze.rst). Registering the return select in the spine stays the fallback for the read path, within
+the 8-cycle load latency. A later RTL change needs a reason from a report, a review finding or a failing test, and a
+record in runs/.

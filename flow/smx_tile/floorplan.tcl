@@ -9,8 +9,8 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # synthesised area, with scan
-# Utilisation counts cells, scan flops and taps over the core, so the outline
-# is sized for the netlist after the scan swap. Placement repair adds buffers
+# Utilisation counts cells, scan flops and taps over the core, so the expected
+# figure is for the netlist after the scan swap. Placement repair adds buffers
 # and upsizes, 4% on the first full pass.
 set placement_growth 1.04
 set synchronisers [synchroniser_paths $::env(TILE_RTLIL) smx_tile]
@@ -30,29 +30,20 @@ foreach inst [$block getInsts] {
 utl::info FLW 10 [format "cells %.1f um2, scan swap %.1f um2" $cell_area $scan_area]
 
 # outline
-# The core is 2:1 with an even number of rows, so that both edges carry a VSS
-# rail and the R0 and MX copies of the tile look the same to the top. The
-# width is a whole number of 0.432 um steps, where the site (0.054) and the
-# M5 pitch (0.048) meet. The die adds four rows and 20 sites all round for
-# the pins.
-set utilisation 0.58
-set row_height 0.27
-set width_step 0.432
+# The outline was fixed at RTL freeze, where the placed tile came to 58%. The
+# core is 2:1 with an even number of rows (228), so that both edges carry a
+# VSS rail and the R0 and MX copies of the tile look the same to the top. The
+# width is a whole number of 0.432 um steps, where the site (0.054) and the M5
+# pitch (0.048) meet. The die adds four rows and 20 sites all round for the
+# pins.
+set core_width 122.688
+set core_height 61.560
 set margin_x 1.08
 set margin_y 1.08
-set tap_distance 25
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
-set tap_cell_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / 1e6}]
-set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
-set rows [expr {2 * round(sqrt($placed_area / $utilisation / 2.0) / $row_height / 2.0)}]
-set core_height [expr {$rows * $row_height}]
-set width_estimate [expr {$placed_area / $utilisation / $core_height}]
-set tap_estimate [expr {$rows * (2 + $width_estimate / (2 * $tap_distance)) * $tap_cell_area}]
-set core_width [expr {round(($placed_area + $tap_estimate) / $utilisation / $core_height / $width_step) * $width_step}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-utl::info FLW 11 [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
-  $die_width $die_height $core_width $core_height $rows]
+set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
+utl::info FLW 11 [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -176,6 +167,9 @@ foreach name $west {
 # taps
 # The kit's taps every 25 um, alternating by row, keep every cell within the
 # 30 um well-tie distance. They double as end caps.
+set tap_distance 25
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set tap_cell_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / 1e6}]
 tapcell -distance $tap_distance \
   -tapcell_master [$tap_master getName] \
   -endcap_master [$tap_master getName]
