@@ -14,7 +14,9 @@ whole `signoff run`, which passes every function, logic, clock, power and grid c
 slack, slew and its own mutant draw (runs/tile_signoff.rst). The top has a floorplan decided by its global route and a
 clock tree, but is not routed yet. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
-The RTL is not frozen yet: two paths that the routed runs show over budget (below) may still call for RTL changes.
+The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the placed tile is at the specification's 58%, and
+the die is 540.432 x 261.900 um (runs/rtl_freeze.rst gives the reasons, from the reports, why the paths over budget
+below called for no RTL change).
 
 ## Targets and results
 
