@@ -195,8 +195,10 @@ The pick takes forced entries first, then entries whose bank is predicted free, 
 within each group, always within the issue rules. Every entry gets an allowance of ``AGE_LIMIT`` (``TILE_CTRL[7:4]``,
 reset 8) when it is written. The allowance drops by one for every cycle in which R holds a younger request of the port
 while the entry waits, and each step takes effect one cycle later. An entry whose allowance has reached 0 is forced
-whatever the predictor says, and the arbiter's waiting bits then bound its wait. With ``AGE_LIMIT`` at 0 the pick is
-strictly the oldest entry that the rules allow. A new value applies to entries written after the change.
+whatever the predictor says, and the arbiter's waiting bits then bound its wait. A forced entry reaches R one cycle
+after its last step shows, so when younger loads reach R in consecutive cycles, exactly ``AGE_LIMIT`` + 2 of them are
+issued ahead of a waiting entry, the oldest first. With ``AGE_LIMIT`` at 0 the pick is strictly the oldest entry that
+the rules allow. A new value applies to entries written after the change.
 
 The predictor takes a bank as busy after a busy hint from the spine or a denial of the port's own request there (a kill
 does not count). With ``PRED_EN`` cleared every bank is predicted free.

@@ -31,3 +31,36 @@ specification.
    * - ``smx_conflict_pred.sv:52``, ``u_tile1``, lost reset on ``denied``
      - Equivalent in effect. ``denied`` is loaded from ``grant_valid``, which the same reset clears, so it is 0 one cycle
        into reset, when every queue entry is still invalid and nothing reads the prediction.
+The tile's own draw
+-------------------
+
+``signoff run signoff/smx_tile.toml`` draws its own 30 and 20 mutants from the tile's RTL. With the bench of commit
+8419541 it caught 24 of 30 and 14 of 20. Eight survivors sat in the aging allowance of single queue entries (3, 5, 10,
+21 and 22), one in bank 12's busy hint, and one let the second of two quick ring writes to a tile node go missing. Run
+``conflict`` now holds a pair of loads at those queue depths, behind a held load and stores that may not pass it, and checks that
+exactly the oldest AGE_LIMIT + 2 younger loads read before the pair takes every pick. The pair's first AGE_LIMIT is
+written in two ring frames back to back, so a core that misses the second frame fails too. The check of the pair at
+entries 0 and 1 is now exact as well. With this bench the draw catches 28 of 30 and 20 of 20, every catch in run
+``conflict``, which takes 44 us of simulated time instead of 39 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no test catches it
+   * - ``smx_ring_core.sv:73``, tile node, ``rst_n`` inverted as the condition of ``waiting``
+     - Equivalent in effect. A tile node has no command, so ``waiting`` only drives ``ask``. The mutant raises ``ask``
+       while the core is in reset rather than after it, for at least the 4 ``ring_clk`` cycles of the shortest reset.
+       The acknowledge falls and the ask rises at the same core edge and cross in identical synchronisers, so the
+       ring side either sends its registers inside that window or still holds a word with its request up, which the
+       core takes as it leaves reset. The core holds the ring's values a few ring cycles after the release either way.
+       The proof leaves the reset length free, so it cannot decide. The timing run described in the next row gave
+       the same figures with this mutant.
+   * - ``smx_sync.sv:14``, tile node, first stage of the ask synchroniser inverted
+     - Not observable under the specification. The ring side reads the core's ask the wrong way round, so a tile core
+       that has taken its first word keeps asking for good, and the ring side sends only on a write, as it does without
+       the mutant. During a core reset the ask is low, the ring side sees a request, and the word it sends restores
+       the core's copy after the release. A tile node has no command, so the ask has no other use. A run that timed
+       40 ring writes to node 1 saw the core act at most 3 ``ring_clk`` cycles after the data beat with and without
+       the mutant, and ``TILE_CTRL`` restored after a core reset.

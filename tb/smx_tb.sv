@@ -197,7 +197,7 @@ module smx_tb;
     case (test_name)
       "workload":   limit_us = 15.0;
       "lrsc":       limit_us = 20.0;
-      "conflict",
+      "conflict":   limit_us = 60.0;
       "order":      limit_us = 50.0;
       "bist",
       "ring":       limit_us = 60.0;
@@ -998,6 +998,7 @@ module smx_tb;
     conflict_locked_pick(4);
     conflict_full_queue();
     conflict_deep_pair();
+    conflict_aging_depth();
 
     // two ports whose stores are killed behind denied loads
     conflict_stores_behind_loads(6, 10, 0, 4, 1, 5, 7, 3, 15);
@@ -1013,9 +1014,9 @@ module smx_tb;
   // Each of four ports holds two loads to banks under test followed by
   // twenty loads to idle banks, and the other four ports overwrite those
   // words 400 cycles later. The idle-bank loads pass the held ones only
-  // until aging forces them, after which the two held loads take every pick,
-  // so about AGE_LIMIT loads read the old words with PRED_EN set and none
-  // with PRED_EN cleared or AGE_LIMIT at 0.
+  // until aging forces them, after which the two held loads take every pick.
+  // With PRED_EN set the oldest AGE_LIMIT + 2 loads read the old words (see
+  // conflict_aging_depth), and none with PRED_EN cleared or AGE_LIMIT at 0.
   task automatic conflict_locked_pick(int first);
     logic [7:0]  settings [4] = '{8'h81, 8'hF0, 8'hF1, 8'h01};
     logic [11:0] words        [4][20];
@@ -1026,12 +1027,8 @@ module smx_tb;
     logic [7:0]  status;
     logic [15:0] done;
     logic [15:0] fails;
-    logic [63:0] data;
     int          port;
-    int          early;
     int          age;
-    int          least;
-    int          most;
 
     if (first != 0)
       settings[0] = 8'h41;
@@ -1077,26 +1074,39 @@ module smx_tb;
 
     // loads that read before the other ports' stores
     for (int i = 0; i < 4; i++) begin
-      early = 0;
-      for (int k = 0; k < 20; k++) begin
-        data = result_data[tags[i][k]];
-        if (data === first_value[i][k])
-          early++;
-        else if (data !== second_value[i][k])
-          fail($sformatf("port %0d: load %h returned %h, neither %h nor %h", first + i, words[i][k],
-                         data, first_value[i][k], second_value[i][k]));
-        model.set_word(int'(words[i][k]), second_value[i][k]);
-      end
-      age   = settings[i][7:4];
-      least = settings[i][0] && age > 3 ? age - 3 : 0;
-      most  = settings[i][0] && age > 0 ? age + 4 : 0;
-      $display("port %0d with TILE_CTRL %h: %0d of 20 loads passed two held ones", first + i,
-               settings[i], early);
-      if (early < least || early > most)
-        fail($sformatf("port %0d with TILE_CTRL %h: %0d loads passed two held ones, expected %0d to %0d",
-                       first + i, settings[i], early, least, most));
+      age = settings[i][7:4];
+      check_early_reads(first + i, $sformatf("two held ones at TILE_CTRL %h", settings[i]), words[i],
+                        first_value[i], second_value[i], tags[i], settings[i][0] && age > 0 ? age + 2 : 0);
     end
     set_config(TILE_CTRL_RESET, ARB_CTRL_RESET);
+  endtask
+
+  // The loads that read a word before another port overwrote it must be
+  // exactly the oldest ones, as many as expected.
+  task automatic check_early_reads(int port, string held, logic [11:0] words [20],
+                                   logic [63:0] first_value [20], logic [63:0] second_value [20],
+                                   int tags [20], int expected);
+    logic [63:0] data;
+    int          early;
+
+    early = 0;
+    for (int k = 0; k < 20; k++) begin
+      data = result_data[tags[k]];
+      if (data === first_value[k]) begin
+        early++;
+        if (k >= expected)
+          fail($sformatf("port %0d: load %0d of 20 passed %s", port, k, held));
+      end else if (data !== second_value[k]) begin
+        fail($sformatf("port %0d: load %h returned %h, neither %h nor %h", port, words[k], data,
+                       first_value[k], second_value[k]));
+      end else if (k < expected) begin
+        fail($sformatf("port %0d: load %0d of 20 did not pass %s", port, k, held));
+      end
+      model.set_word(int'(words[k]), second_value[k]);
+    end
+    $display("port %0d: %0d of 20 loads passed %s", port, early, held);
+    if (early != expected)
+      fail($sformatf("port %0d: %0d loads passed %s, expected %0d", port, early, held, expected));
   endtask
 
   // Every port holds a load at a bank under test and then offers forty
@@ -1224,6 +1234,106 @@ module smx_tb;
                        early, 16 - 4 * i));
     end
     set_lock_timeout(LOCK_TIMEOUT_RESET);
+    set_config(TILE_CTRL_RESET, ARB_CTRL_RESET);
+  endtask
+
+  // Aging deep in the queue. Ports 0 to 3 each hold a load at bank 13,
+  // written at AGE_LIMIT 15, and then 2, 4, 9 or 20 stores that may not pass
+  // it, so that a pair of loads to banks 14 and 15 lands in queue entries 3
+  // and 4, 5 and 6, 10 and 11, or 21 and 22. The pair is written at
+  // AGE_LIMIT 2 and 3, and twenty loads to idle banks follow after a pause
+  // in which nothing younger than the pair is in R.
+  // A waiting entry takes one step for each cycle with a younger request in
+  // R, each step shows one cycle late, and a forced entry reaches R one
+  // cycle after its last step shows. The first pair load therefore enters R
+  // after exactly four of the idle-bank loads, and the pair then takes every
+  // pick until the lock ends. Those four are the oldest ones, because the
+  // pick takes the oldest of the loads predicted free, and only they read
+  // before the other ports overwrite the words.
+  task automatic conflict_aging_depth();
+    int          depth [4] = '{2, 4, 9, 20};
+    int          age = 2;
+    logic [11:0] words        [4][20];
+    logic [63:0] first_value  [4][20];
+    logic [63:0] second_value [4][20];
+    int          tags         [4][20];
+    int          ring_tag;
+    int          bank;
+    longint      start;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    for (int i = 0; i < 4; i++)
+      ring_tag = ring_send(1'b1, i + 1, REG_TILE_CTRL, 8'hF1);
+    ring_wait(ring_tag, status);
+    config_settle();
+
+    // known words on three idle banks of each port, and bank 12 for port 1,
+    // so that the loads cover every bank outside the test
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 20; k++) begin
+        bank = i == 1 && k == 1 ? 12 : 3 * i + k % 3;
+        words[i][k]        = own_addr(i, 16 + k / 3, bank);
+        first_value[i][k]  = random_data();
+        second_value[i][k] = random_data();
+        void'(issue(i, OP_STORE, words[i][k], first_value[i][k]));
+      end
+    end
+    wait_idle();
+
+    stuck_limit = 3 * MARCH_ACCESSES + 2000;
+    bist_start(16'hE000, 16'h0000);
+    while (edge_count < bist_started + 150)
+      @(cycle_done);
+    for (int i = 0; i < 4; i++)
+      void'(issue(i, OP_LOAD, own_addr(i, 12, 13), '0));
+    cycles(20);
+
+    // Two frames back to back to each node, the first repeating the old
+    // value. The core must end up with the second, since writes to one node
+    // reach it in frame order.
+    for (int i = 0; i < 4; i++) begin
+      void'(ring_send(1'b1, i + 1, REG_TILE_CTRL, 8'hF1));
+      ring_tag = ring_send(1'b1, i + 1, REG_TILE_CTRL, {4'(age), 4'h1});
+    end
+    ring_wait(ring_tag, status);
+    config_settle();
+
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < depth[i]; s++)
+        void'(issue(i, OP_STORE, own_addr(i, 24 + s / 9, (3 * i + 3 + s % 9) % 12), random_data()));
+      void'(issue(i, OP_LOAD, own_addr(i, 12, 14), '0));
+    end
+    for (int i = 0; i < 4; i++)
+      while (pending[i].size() != 0)
+        @(cycle_done);
+    for (int i = 0; i < 4; i++)
+      ring_tag = ring_send(1'b1, i + 1, REG_TILE_CTRL, {4'(age + 1), 4'h1});
+    ring_wait(ring_tag, status);
+    config_settle();
+
+    start = edge_count + 2;
+    for (int i = 0; i < 4; i++) begin
+      void'(issue(i, OP_LOAD, own_addr(i, 12, 15), '0, 1'b0, start));
+      for (int k = 0; k < 20; k++)
+        tags[i][k] = issue(i, OP_LOAD, words[i][k], '0, 1'b1, start + 12);
+    end
+    cycles(400);
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 20; k++)
+        void'(issue(i + 4, OP_STORE, words[i][k], second_value[i][k], 1'b1));
+    bist_wait(bist_limit(), status);
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== 16'hE000 || fails !== 16'h0000)
+      fail($sformatf("BIST beside deep held loads: status %h, done %h, fail %h", status, done, fails));
+    model.bist_finished(16'hE000);
+    wait_idle();
+    stuck_limit = 400;
+
+    for (int i = 0; i < 4; i++)
+      check_early_reads(i, $sformatf("a held pair in entries %0d and %0d", depth[i] + 1, depth[i] + 2),
+                        words[i], first_value[i], second_value[i], tags[i], age + 2);
     set_config(TILE_CTRL_RESET, ARB_CTRL_RESET);
   endtask
 

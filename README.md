@@ -35,7 +35,7 @@ below called for no RTL change).
 | static IR drop at most 3% at 1.25 x peak power | 3.10 to 3.94% per tile placement, a pessimistic estimate from vectorless power (22.4 mW a tile against the 8.975 mW measured) on the tile's clock-tree database and the placed top | `make ir-per-placement` |
 | BIST passes on all 16 banks | passes in RTL simulation and on the netlist of the top after its clock tree | bench run `bist`, `make sim-bist` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
-| mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 24 of 30 and 14 of 20 | `make function`, runs/mutants.rst, runs/tile_signoff.rst |
+| mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
 
 Figures come from the commit that records them in runs/runs.rst. What is still open is listed with its reason in
 signoff/pending.
