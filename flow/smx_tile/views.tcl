@@ -34,5 +34,23 @@ write_timing_model -library_name smx_tile_$corner -cell_name smx_tile \
 
 # The abstract is the same for every corner, so the slow session writes it
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_BUILD)/smx_tile.lef
+  set lef $::env(VIEWS_BUILD)/smx_tile.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # M6 open over the tile
+  # The tile routes on M1 to M5, and M6 holds only its supply stripes, which
+  # the abstract already gives as pins. The whole-layer M6 blockage is taken
+  # out, so that the top keeps its horizontal M6 tracks between the stripes.
+  # Without them the ring and the tiles' shared nets crossed the tiles with
+  # no horizontal layer at all.
+  set channel [open $lef]
+  set abstract [read $channel]
+  close $channel
+  set m6_blockage {\n\s*LAYER M6 ;\n\s*RECT\s+0\s+0\s+[\d.]+\s+[\d.]+\s*;}
+  if {[regsub $m6_blockage $abstract {} abstract] != 1} {
+    utl::error FLW 150 "no single whole-tile M6 blockage in $lef"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $abstract
+  close $channel
 }

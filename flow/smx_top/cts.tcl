@@ -42,39 +42,49 @@ proc arrival {pin} {
 }
 
 # tile clocks
-# The tree builder left the tiles' clock pins up to 120 ps apart, the west
-# tiles latest. Both halves of the arbitration loop and the return path
-# cross into every tile, so each earlier tile gets one buffer ahead of its
-# pin for every 28 ps that it leads the latest.
+# The tree builder left the tiles' clock pins up to 120 ps apart on clk, the
+# west tiles latest, and up to 380 ps apart on ring_clk, where it delayed the
+# east tiles to the spine's ring registers. Both halves of the arbitration
+# loop and the return path cross into every tile, and the ring passes from
+# each tile to the next, so each earlier tile gets one buffer ahead of its
+# pin for every 28 ps that it leads the latest. On ring_clk the skew had cost
+# up to ten hold buffers on every ring bit between a west and an east tile.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "smx_tile"} {
     lappend tiles $inst
   }
 }
-set latest 0
-foreach inst $tiles {
-  set latest [expr {max($latest, [arrival [$inst getName]/clk])}]
-}
-foreach inst $tiles {
-  set name [$inst getName]
-  set box [[$inst findITerm clk] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  if {[$inst getOrient] eq "MX"} {
-    set y [expr {[[$inst getBBox] yMax] / 1000.0 + 1.0}]
-  } else {
-    set y [expr {[[$inst getBBox] yMin] / 1000.0 - 1.0}]
+foreach clock_pin {clk ring_clk} {
+  set latest 0
+  foreach inst $tiles {
+    set latest [expr {max($latest, [arrival [$inst getName]/$clock_pin])}]
   }
-  set added [expr {int(round(($latest - [arrival $name/clk]) / 28.0))}]
-  for {set k 0} {$k < $added} {incr k} {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [get_pins $name/clk]] \
-      -load_pins [get_pins $name/clk] -location [list $x $y] -buffer_name ${name}_clock_delay_$k
+  foreach inst $tiles {
+    set name [$inst getName]
+    set box [[$inst findITerm $clock_pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    if {$clock_pin eq "clk"} {
+      if {[$inst getOrient] eq "MX"} {
+        set y [expr {[[$inst getBBox] yMax] / 1000.0 + 1.0}]
+      } else {
+        set y [expr {[[$inst getBBox] yMin] / 1000.0 - 1.0}]
+      }
+    } else {
+      set x [expr {[[$inst getBBox] xMin] / 1000.0 - 2.0}]
+    }
+    set added [expr {int(round(($latest - [arrival $name/$clock_pin]) / 28.0))}]
+    for {set k 0} {$k < $added} {incr k} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [get_pins $name/$clock_pin]] \
+        -load_pins [get_pins $name/$clock_pin] -location [list $x $y] -buffer_name ${name}_${clock_pin}_delay_$k
+    }
   }
-}
-estimate_parasitics -placement
-foreach inst $tiles {
-  set name [$inst getName]
-  utl::info FLW 132 [format "%s: clock pin at %.1f ps, latest %.1f ps" $name [arrival $name/clk] $latest]
+  estimate_parasitics -placement
+  foreach inst $tiles {
+    set name [$inst getName]
+    utl::info FLW 132 [format "%s: %s pin at %.1f ps, latest %.1f ps" $name $clock_pin [arrival $name/$clock_pin] $latest]
+  }
 }
 
 # Returns 1 when a clock net reaches its port through buffers alone
@@ -98,10 +108,11 @@ proc ungated {net} {
 }
 
 # SRAM clocks on the register tree
-# Each row of four banks gets one tree buffer in its inner pin channel. Its
-# tap is the clock net, on the path from the root to the nearest register
-# leaf, that clocks the banks 30 ps ahead of the registers' mean: the return
-# path into the tiles has less slack than the request path into the banks.
+# Each facing pair of banks gets one tree buffer in its pin channel. Its tap
+# is the clock net, on the path from the root to the nearest register leaf,
+# that clocks the later bank of the pair 30 ps ahead of the registers' mean:
+# the return path into the tiles has less slack than the request path into
+# the banks.
 # Hung on leaf nets instead, the banks lay up to 140 um from the leaf buffer
 # and were clocked 320 ps late.
 set leaf_buffers {}
@@ -152,28 +163,28 @@ proc ancestors {buffer} {
   return $chain
 }
 
-set rows {}
+# The banks of a facing pair share a pin channel, so each pair gets its own
+# buffer there. One buffer for a row of four drove 113 fF at 195 ps of slew
+# and clocked the far pair 70 ps after the near one.
+set pairs {}
 foreach bank $banks {
   lassign $bank inst original
   set box [$inst getBBox]
   set side [expr {[$box xMin] < [[$block getDieArea] xMax] / 2 ? "west" : "east"}]
-  dict lappend rows "$side [$box yMin]" $inst
+  set pin_box [[$inst findITerm clk] getBBox]
+  dict lappend pairs "$side [$box yMin]" \
+    [list $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 }
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set row_index 0
-dict for {row members} $rows {
-  lassign $row side
-  set pins {}
-  foreach inst $members {
-    set box [[$inst findITerm clk] getBBox]
-    lappend pins [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+set bank_pairs {}
+dict for {row pins} $pairs {
   set pins [lsort -integer -index 1 $pins]
-  if {$side eq "west"} {
-    set pair [lrange $pins end-1 end]
-  } else {
-    set pair [lrange $pins 0 1]
-  }
+  lappend bank_pairs [lrange $pins 0 1] [lrange $pins 2 3]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pair_index 0
+foreach pair $bank_pairs {
+  set members [lmap pin $pair {lindex $pin 0}]
   set x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
   set y [lindex $pair 0 2]
   set best ""
@@ -186,11 +197,11 @@ dict for {row members} $rows {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 130 "no register leaf for the banks at $row"
+    utl::error FLW 130 "no register leaf for the banks [lmap inst $members {$inst getName}]"
   }
   set chain [ancestors $best]
-  set name bank_row_${row_index}_clock
-  incr row_index
+  set name bank_pair_${pair_index}_clock
+  incr pair_index
   set driver [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -201,16 +212,20 @@ dict for {row members} $rows {
   $driver setLocation [expr {round($x)}] [expr {round($y)}]
   $driver setPlacementStatus PLACED
 
-  # First on the leaf's own input net, which gives the delay of the row
-  # buffer and its wires, then on the net that meets the target.
+  # First on the leaf's own input net, which gives the delay of the pair's
+  # buffer and wires to its later bank, then on the net that meets the target.
   lassign [lindex $chain 0] tap tap_arrival
   [$driver findITerm A] connect $tap
   estimate_parasitics -placement
-  set row_delay [expr {[arrival [[lindex $members 0] getName]/clk] - $tap_arrival}]
+  set latest_bank 0
+  foreach inst $members {
+    set latest_bank [expr {max($latest_bank, [arrival [$inst getName]/clk])}]
+  }
+  set pair_delay [expr {$latest_bank - $tap_arrival}]
   set best_error ""
   foreach link $chain {
     lassign $link candidate candidate_arrival
-    set error [expr {abs($candidate_arrival + $row_delay - $bank_target)}]
+    set error [expr {abs($candidate_arrival + $pair_delay - $bank_target)}]
     if {$best_error eq "" || $error < $best_error} {
       set tap $candidate
       set best_error $error
@@ -219,8 +234,12 @@ dict for {row members} $rows {
   [$driver findITerm A] disconnect
   [$driver findITerm A] connect $tap
   estimate_parasitics -placement
+  set latest_bank 0
+  foreach inst $members {
+    set latest_bank [expr {max($latest_bank, [arrival [$inst getName]/clk])}]
+  }
   utl::info FLW 131 [format "banks %s from %s at %.1f ps, target %.1f ps" [lmap inst $members {$inst getName}] \
-    [$tap getName] [arrival [[lindex $members 0] getName]/clk] $bank_target]
+    [$tap getName] $latest_bank $bank_target]
 }
 global_connect
 detailed_placement

@@ -21,12 +21,16 @@ global_route -congestion_iterations 10 -congestion_report_file $reports/7_groute
 estimate_parasitics -global_routing
 
 # repair
-global_route -start_incremental
+# The incremental router stopped in setup repair on this top with GRT-0228
+# (an edge usage of 65535 on an edge that the first route had left free), so
+# the repaired placement is routed again from scratch. Setup repair on the
+# routed parasitics then ran 25 minutes without ending its first pass, so
+# setup is repaired after the tree only, and here only slew and hold are.
 repair_design
-repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_incremental.rpt -allow_congestion
+global_route -congestion_iterations 10 -congestion_report_file $reports/7_groute_congestion_repaired.rpt \
+  -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # timing at SS and FF
@@ -46,11 +50,9 @@ report_design_area
 write_db $::env(TOP_BUILD)/7_groute.odb
 
 set overflows 0
-foreach report [glob -nocomplain $reports/7_groute_congestion*.rpt] {
-  set channel [open $report]
-  incr overflows [regexp -all {violation type} [read $channel]]
-  close $channel
-}
+set channel [open $reports/7_groute_congestion_repaired.rpt]
+incr overflows [regexp -all {violation type} [read $channel]]
+close $channel
 if {$overflows > 0} {
-  utl::error FLW 140 "$overflows overflowing global route edges in $reports/7_groute_congestion*.rpt"
+  utl::error FLW 140 "$overflows overflowing global route edges in $reports/7_groute_congestion_repaired.rpt"
 }
