@@ -108,3 +108,11 @@ Found and not yet fixed
 * With the clock-tree tile's abstract, which obstructs only the layers that the unrouted tile used, the top's global
   route sent wires over the tiles on M3 (334 overflowed edges over ``u_tile5``). On the routed tile's abstract, the
   top's global route was still in its rip-up rounds after 19 minutes and was stopped to free the machine.
+* A forced queue entry gets priority in the pick but not exclusive use of it. A single forced load that keeps being
+  denied still lets younger loads issue every second cycle, so ``AGE_LIMIT`` bounds the loads issued before its first
+  forced issue, not before its grant. Only a second forced entry stops them. Found while writing the exact aging
+  check of run ``conflict``.
+* A store behind a held older load is issued with ``dep`` and killed every second cycle while nothing else is
+  eligible. It is harmless, but it keeps R busy.
+* In a tile's ring node, the ask and ``waiting`` logic has no effect at the ports beyond restoring the configuration
+  after a core reset, so its two surviving mutants can only be argued (runs/mutants.rst), not caught.
