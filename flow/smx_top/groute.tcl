@@ -23,11 +23,11 @@ estimate_parasitics -global_routing
 # repair
 # The incremental router stopped in setup repair on this top with GRT-0228
 # (an edge usage of 65535 on an edge that the first route had left free), so
-# the repaired placement is routed again from scratch. Setup repair on the
-# routed parasitics then ran 25 minutes without ending its first pass, so
-# setup is repaired after the tree only, and here only slew and hold are.
+# the repaired placement is routed again from scratch. Setup and hold repair
+# on the routed parasitics each ran over 20 minutes without ending a pass, as
+# on the tile, so timing is repaired after the tree only, and here only slew
+# and capacitance are.
 repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -congestion_iterations 10 -congestion_report_file $reports/7_groute_congestion_repaired.rpt \
   -allow_congestion -verbose
@@ -49,10 +49,13 @@ report_design_area
 
 write_db $::env(TOP_BUILD)/7_groute.odb
 
+# The router writes its congestion report only when edges overflow
 set overflows 0
-set channel [open $reports/7_groute_congestion_repaired.rpt]
-incr overflows [regexp -all {violation type} [read $channel]]
-close $channel
+foreach report [glob -nocomplain $reports/7_groute_congestion_repaired.rpt] {
+  set channel [open $report]
+  incr overflows [regexp -all {violation type} [read $channel]]
+  close $channel
+}
 if {$overflows > 0} {
   utl::error FLW 140 "$overflows overflowing global route edges in $reports/7_groute_congestion_repaired.rpt"
 }

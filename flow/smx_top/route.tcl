@@ -8,7 +8,6 @@ set reports $::env(TOP_BUILD)/reports
 # ASAP7 has no antenna rules, so no diode is inserted. The rounds are capped
 # at eight, so that the route ends in bounded time and what is left goes to
 # sign-off as violations.
-detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
 
 write_db $::env(TOP_BUILD)/8_route.odb
