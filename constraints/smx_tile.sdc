@@ -144,12 +144,27 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$ring_edge -max 5000 -add_delay [get_ports scan_en]
   set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 }
+if {$sdc_mode eq "flow"} {
+  # scan_en changes only in shift, where clk runs at 10 ns. The flow runs clk at 1 ns, so scan_en gets ten cycles
+  # for setup and keeps hold at the launch edge. With one cycle its tree had to reach every scan mux and clock gate
+  # within about 200 ps at SS, which left no room for the delay that the hold check against ring_clk needs.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -end -from [get_ports scan_en]
+
+  # Hold only. Shift times scan_en against ring_clk too, and func and shift time the ring chain's input on
+  # ring_clk. The ring tree is about 130 ps shorter than the core tree at FF, so these are the binding hold checks,
+  # and the flow's hold repair must see them. They have no maximum, because the flow's 1 ns clk has no useful
+  # setup relation to a 10 ns ring_clk launch.
+  set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_edge -min 0 -add_delay $ring_scan
+}
 
 # Once the chains are stitched, each scan_out is scan_en AND the chain's last flop, and scan_en rises a shift cycle
 # before the tester first strobes a scan output. That path therefore gets two cycles, since the 5 ns budgets on both
-# ends leave it nothing. Before stitching the scan outputs are tied low and have no such path.
+# ends leave it nothing. Before stitching the scan outputs are tied low and have no such path. Hold counts in clk
+# cycles, so that it stays at the launch edge for the flow's ring_clk check above.
 set scan_out_sources [lmap pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] { get_full_name $pin }]
 if {"scan_en" in $scan_out_sources} {
   set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
-  set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
+  set_multicycle_path 1 -hold -end -from [get_ports scan_en] -to [get_ports scan_out*]
 }

@@ -27,6 +27,22 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
 estimate_parasitics -placement
+
+# scan chains on the tree
+# The chains were stitched by location before the tree existed, so nearly
+# every link crossed between gated branches and needed a hold buffer. They
+# are stitched again along the tree ahead of hold repair. A link on one
+# leaf net keeps 3 to 9 ps beyond the repair's margin at FF, so branches
+# within 3 ps of the latest one left are taken nearest first.
+source $::env(FLOW_COMMON)/scan.tcl
+source [file dirname [info script]]/restitch.tcl
+set chain_file [open $::env(TILE_BUILD)/5_scan_chains.txt w]
+restitch_chains clk {0 1 2 3} $chain_file 3
+restitch_chains ring_clk {4} $chain_file 3
+close $chain_file
+detailed_placement
+estimate_parasitics -placement
+
 report_stage_timing 7_cts_tree {SS FF}
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
@@ -34,11 +50,9 @@ report_clock_skew -hold -digits 1
 # timing repair
 # Hold is repaired at FF with a margin of 10 ps, which covers the few ps
 # that flat timing at the top reads worse than the tile alone. The shift
-# paths are repaired too, since scan_en is free in the flow mode. Nearly
-# every scan input needs a buffer after its neighbour's QN, about a fifth
-# of the cells, so the buffer limit is raised.
+# paths are repaired too, since scan_en is free in the flow mode.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

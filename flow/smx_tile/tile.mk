@@ -87,7 +87,8 @@ TILE_CORNERS := flow/common/asap7_corners.tcl flow/common/timing_summary.tcl
 .PHONY: tile-cts
 tile-cts: tile-place
 	$(TILE_STAGE) $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/6_place.odb $(TILE_SDC_ALL) \
-	  flow/smx_tile/cts.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  flow/smx_tile/cts.tcl flow/smx_tile/restitch.tcl flow/common/scan.tcl flow/common/constraints.tcl \
+	  $(TILE_CORNERS) -- \
 	  $(TILE_OPENROAD) -log $(TILE_BUILD)/7_cts.log flow/smx_tile/cts.tcl
 
 # Global routing is a stage of its own, so that overflow and slack can be
