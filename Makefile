@@ -41,7 +41,7 @@ pictures:
 	env PICTURE_DB=build/smx_tile/6_place.odb PICTURE_WIDTH=600 PICTURE_PNG=runs/smx_tile_place.png $(PICTURE)
 	env PICTURE_DB=build/smx_top/5_gplace.odb PICTURE_WIDTH=900 PICTURE_PNG=runs/smx_top_place.png $(PICTURE)
 	env PICTURE_DB=build/smx_tile/final.odb PICTURE_WIDTH=600 PICTURE_PNG=runs/smx_tile_route.png $(PICTURE)
-	env PICTURE_DB=build/smx_top/final.odb PICTURE_WIDTH=900 PICTURE_PNG=runs/smx_top_route.png $(PICTURE)
+	env PICTURE_DB=build/smx_top/final.odb PICTURE_WIDTH=900 PICTURE_NETS=1 PICTURE_PNG=runs/smx_top_route.png $(PICTURE)
 
 clean:
 	rm -rf build/*

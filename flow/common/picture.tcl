@@ -2,7 +2,9 @@
 
 read_db $::env(PICTURE_DB)
 
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  $::env(PICTURE_PNG)
+# Supply nets always hidden, signal and clock nets only for a routed picture
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {![info exists ::env(PICTURE_NETS)] || $::env(PICTURE_NETS) ne "1"} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
