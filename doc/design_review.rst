@@ -128,7 +128,8 @@ named by their testbench run, the models are in model/, and results are recorded
        pins on a short side, where they are on the 42 um side.
      - The gap between the SRAM rows stays free of cells as a routing channel, and bands along the tile rows carry the
        tile buses. The first top global route decided the widths: 20 um pin channels, 8 um bands and a 110 um core.
-     - ``make top-congestion``, recorded with its congestion map in runs/top_congestion.rst
+     - ``make top-congestion``, recorded with its congestion map in runs/top_congestion.rst. The first detailed route
+       (runs/top_route.rst) passed the cuts and bands but left its violations in the core around the keep-out.
    * - S1
      - serious
      - Ports 1 and 5 stream loads from banks X and Y. Port 0 has a load to Y and then a store to X, and port 4 a load

@@ -960,6 +960,12 @@ Results so far
    * - top die after its first global route
      - 540.432 x 261.900 um
      - ``make top-congestion``
+   * - top after its first detailed route, on the routed tile's views
+     - 2,740 router violations, all in the spine core around the keep-out
+     - ``make top-gds``
+   * - top netlist after routing: scan shift, four-state, BIST
+     - 45 chains shift, no control output unknown after reset, BIST passes on all 16 banks
+     - ``make sim``
 
 The tile's cell counts are given under `Queue depth`_. The top's timing, power and IR drop and the wire delays across
 the tile boundary are still estimates.

@@ -90,6 +90,46 @@ before the clock tree.
      - not run
      - die 540.432 x 261.900
      - top_congestion.rst
+   * - tile chains stitched on the tree, walk order
+     - smx_tile
+     - detailed route, five rounds, extracted
+     - -256.7
+     - -21,141
+     - -10.0 (FF)
+     - 1,364 (global route)
+     - 7,765 (router)
+     - 62% after the tree, 516 hold buffers
+     - tile_scan_restitch.rst
+   * - tile chains stitched on the tree, shortened
+     - smx_tile
+     - global route
+     - -170.5
+     - -12,538
+     - -24.1 (FF)
+     - 1,068
+     - not run
+     - 62% after the tree, 543 hold buffers
+     - tile_scan_restitch.rst
+   * - top, M6 open over the tiles, ring_clk balanced
+     - smx_top
+     - clock tree
+     - -109.0
+     - not recorded
+     - not recorded
+     - 0 (first global route), then GRT-0228 in incremental repair
+     - not run
+     - 4,556 hold buffers
+     - top_route.rst
+   * - top, one bank clock buffer per pair
+     - smx_top
+     - global route
+     - -311.4
+     - -34,382
+     - -65.8
+     - 0
+     - not run
+     - 80,282 um2 of cells and macros, 8,783 hold buffers
+     - top_route.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

@@ -1,0 +1,120 @@
+==================================
+Top route on the routed tile views
+==================================
+
+The first global route of the top on the routed tile's abstract stayed in rip-up for 19 minutes and was stopped. A
+route of the same clock-tree database with two rip-up rounds showed where it stuck (``make top-groute`` settings, M2
+to M7, adjustment 0.25).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1835360        365133           19.89%             1 /  0 / 2193
+   M3             2287129        321851           14.07%             0 /  1 / 1013
+   M4             1748342        366939           20.99%             1 /  0 / 7906
+   M6             1242703        267666           21.54%             2 /  0 /  4
+   Total         10155649       1555518           15.32%             4 /  3 / 11119
+
+Of the 11,014 overflowed edges in the report, 10,654 lay inside ``u_tile0``, ``u_tile2``, ``u_tile4`` and
+``u_tile6``, with a capacity of 0, and 8,887 belonged to the ring (``ring_data`` and ``ring_valid``). Two faults
+met there.
+
+* The abstract blocked M6 over the whole tile, because ``write_abstract_lef -bloat_occupied_layers`` covers every
+  layer that holds a shape, and the tile's supply stripes are on M6. The top then had no horizontal layer over a tile,
+  and the ring, which runs from each tile's west edge to the next tile's, had to cross one.
+* The tree builder left the tiles' ``ring_clk`` pins between 392 and 771 ps at SS, the east tiles latest, because it
+  delayed them towards the spine's ring registers. A ring bit from a west tile into an east tile then missed hold by
+  about 300 ps, and repair strung up to ten buffers on it, in the channels, the port band and the spine. Those chains
+  crossed ``u_tile1`` and ``u_tile5`` on M7.
+
+The abstract now keeps M6 open between the stripes, which it gives as pins, and the top's clock-tree stage balances
+each tile's ``ring_clk`` pin as it already did ``clk``: every tile that leads the latest gets a buffer ahead of its
+pin for each 28 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0132] u_tile0: ring_clk pin at 692.3 ps, latest 758.6 ps
+   [INFO FLW-0132] u_tile2: ring_clk pin at 758.9 ps, latest 758.6 ps
+
+The next global route found no overflow.
+
+.. code-block:: text
+
+   M6             1632645        288382           17.66%             0 /  0 /  0
+   M7             2308194         43191            1.87%             0 /  0 /  0
+   Total         11597305       1567203           13.51%             0 /  0 /  0
+
+Clock tree and the banks
+========================
+
+The same run moved the banks' clocks to one BUFx24 per facing pair, because one BUFx12 for a row of four had driven
+113 fF at 195 ps of slew and clocked the far pair 70 ps after the near one. That change did not pay. The tap search
+assumes that the pair's buffer and wire add the same delay at every tap, but the taps near the root lie far from the
+pairs, so six of the eight pairs came out between 707 and 782 ps against a target of 679 ps at SS. At FF the banks
+were then clocked about 150 ps after the payload registers that feed them, and hold repair grew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree
+     - before (one buffer a row)
+     - now (one buffer a pair)
+   * - setup WNS at SS
+     - -109.0 ps (``u_tile4/dsp_req_valid``)
+     - -140.2 ps (``u_tile4/dsp_req_valid``)
+   * - hold buffers
+     - 4,556
+     - 8,783
+   * - latest bank clock pin, SS
+     - 773 ps (bank 14)
+     - 782 ps (bank 14)
+
+The next change is to measure the bank arrival at each candidate tap instead of assuming the pair's delay, and to
+set the target from the registers on each side of the bank (the payload registers before it and the tiles' return
+registers after it) rather than from the mean of the spine's ungated registers.
+
+Setup and hold repair on the global route's parasitics each ran over 20 minutes without ending a pass, as setup
+repair had on the tile, so the stage now repairs only slew and capacitance there. The incremental router had first
+stopped in setup repair with
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (452, 208) usage=65535 limit=3300
+
+so the repaired placement is routed again from scratch.
+
+Detailed route
+==============
+
+The first detailed route of the top ran four rounds in 72 minutes on 10 threads (``make top-route``, capped at that
+many after a first attempt took 25 minutes for its first round on 8 threads). Fill, the final database and the GDS
+followed (``make top-gds``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+   * - router violations
+     - 37,905
+     - 17,341
+     - 16,362
+     - 2,740
+
+After round 1 every violation lay in the spine's standard-cell area, none on a tile or SRAM pin, and most of them
+(14,600 of 17,341) in the spine core between x = 240 and 300 um, south and north of the keep-out, where both crossbars
+converge. They were end-of-line keep-outs, shorts and spacing on M2 to M4 (Lef58EolKeepOut 7,926, shorts 2,946).
+The global route had shown no overflow there at an adjustment of 0.25, so its map understates the core's local demand.
+The next run should spread the core's cells (placement padding or a lower density in the core) and route globally
+with a larger adjustment on M2 to M4.
+
+The fill step first stopped with
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+because only LVT fillers were offered and the spine has SLVT cells. Every threshold voltage's fillers are offered now.

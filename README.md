@@ -7,13 +7,19 @@ issues loads ahead of older blocked ones when their bank is predicted free, and 
 arbitrates each bank round-robin with a lock for the memory BIST, keeps the LR/SC reservations and holds both
 crossbars. A register ring on its own 100 MHz clock sets arbitration and the lock timeout and runs BIST.
 
-![smx_top after global placement](runs/smx_top_place.png)
+![smx_top after routing, with its signal wires](runs/smx_top_route.png)
 
-The design is not signed off. The tile has been taken through its clock tree, routing and extraction to GDS and a
-whole `signoff run`, which passes every function, logic, clock, power and grid check and misses routing, DRC, LVS,
-slack, slew and its own mutant draw (runs/tile_signoff.rst). The top has a floorplan decided by its global route and a
-clock tree, but is not routed yet. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
+The design is not signed off. Both levels have been through a first full pass to GDS and a `signoff run` each, and
+every miss stands in signoff/pending with its figure. The tile passes every function, logic, clock, power and grid
+check and misses routing, DRC, LVS, slack and slew (runs/tile_signoff.rst). The top was routed on the routed tile's
+views (runs/top_route.rst). Its netlist passes the bench, equivalence, the scan shift through all 45 chains, the
+four-state simulation and BIST on all 16 banks. It misses setup on the SRAM read data into the tiles, whose bank
+clocks came out late, and its router left 2,740 violations in the spine core. Since that pass the tile's flow has
+gained a re-stitch of its scan chains on the clock tree, which cuts its hold buffers from 5,712 to 543 and has been
+taken only to global route so far (runs/tile_scan_restitch.rst). The top of this pass sits on the tile built before
+it. The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
+of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the placed tile is at the specification's 58%, and
 the die is 540.432 x 261.900 um (runs/rtl_freeze.rst gives the reasons, from the reports, why the paths over budget
 below called for no RTL change).
@@ -29,11 +35,11 @@ below called for no RTL change).
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
 | about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
-| tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die); 67% after the clock tree and its 5,712 hold buffers | runs/tile_placement.rst, runs/tile_route.rst |
+| tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the placed databases |
 | SLVT at most 28% of cells | tile 0%, spine 13.8%, whole design 1.5% after placement | `make layout-targets` |
 | static IR drop at most 3% at 1.25 x peak power | 3.10 to 3.94% per tile placement, a pessimistic estimate from vectorless power (22.4 mW a tile against the 8.975 mW measured) on the tile's clock-tree database and the placed top | `make ir-per-placement` |
-| BIST passes on all 16 banks | passes in RTL simulation and on the netlist of the top after its clock tree | bench run `bist`, `make sim-bist` |
+| BIST passes on all 16 banks | passes in RTL simulation and on the routed top's netlist with its routed tiles | bench run `bist`, `make sim-bist` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
 
