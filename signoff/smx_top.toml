@@ -45,11 +45,27 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # crossings
+# A tile is a macro here, so its reset pins are no flip-flops. Each tile takes
+# both raw resets only into its own smx_reset_sync, which the tile's own
+# sign-off checks as reset crossings.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*"]
+reason = "raw resets into the hardened tiles, each taken there only by the tile's own smx_reset_sync, which the tile's sign-off checks as reset crossings"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each taken only by its domain's smx_reset_sync in the spine and in every tile"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*"]
+modes = ["shift", "bist"]
+reason = "the same raw resets into the hardened tiles in the test modes, ahead of the test modes' reset entry below"
 
 [[crossing]]
 scheme = "reset"
