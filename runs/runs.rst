@@ -130,6 +130,16 @@ before the clock tree.
      - not run
      - 80,282 um2 of cells and macros, 8,783 hold buffers
      - top_route.rst
+   * - first routed top
+     - smx_top
+     - detailed route, four rounds, extracted by sign-off
+     - -225.5
+     - -15,870
+     - -34.6 (SS), -12.5 (FF)
+     - 0 (global route)
+     - 2,740 (router)
+     - die 540.432 x 261.900, 42,388 cells in the spine
+     - top_route.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

@@ -118,3 +118,42 @@ The fill step first stopped with
    [ERROR DPL-0050] No fillers found for SLVTN.
 
 because only LVT fillers were offered and the spine has SLVT cells. Every threshold voltage's fillers are offered now.
+
+Sign-off of the routed top
+==========================
+
+``signoff run signoff/smx_top.toml`` on this top was started twice beside each other: one run of every check and one
+of every check but mutants, coverage, gatesim, DRC and LVS. The whole run was stopped by the machine's out-of-memory
+killer 30 minutes in, while its DRC windows ran (297 windows, 40 done), after gatesim, bench and coverage had passed.
+DRC and LVS were then started alone and had not finished when this pass closed. The other figures below come from the
+second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, bench, gatesim, equiv, rtl, structure
+     - pass on the routed netlist
+   * - placement, macros, grid, antenna, corners, parasitics
+     - pass
+   * - power, ir
+     - pass, with each tile at the 8.975 mW of its own run and each SRAM at 2 mW; worst static drop 1.72%
+   * - crossings
+     - pass once the raw resets into the tiles are listed, in every mode, as a scheme of their own (a tile is a
+       macro here, so its reset pins are no flip-flops)
+   * - slack
+     - setup -225.5 ps at SS on ``u_bank15`` read data into ``u_tile3`` (311 endpoints), hold -34.6 ps at SS,
+       -12.5 ps at FF and -36.5 ps in shift
+   * - electrical
+     - 224 pins over the slew limit at SS (worst 474 ps), and the spine's five ``scan_out`` ports meet logic with no
+       buffer
+   * - drc, lvs
+     - not finished
+
+The project's own checks on the same netlists all ran. The scan shift passes through all 45 chains, the four-state
+simulation and BIST on all 16 banks pass, and the layout targets pass at both levels, except the floorplan check's
+known report that tile chain 4 does not reach ``scan_out[4]``, where a hold buffer now sits between the gate and the
+port. Flat timing reads setup -263.2 ps at SS and hold -83.5 ps at SS and -27.4 ps at FF in func. IR per placement
+passes at every tile placement (1.61 to 2.06% at 1.25 x peak), and shows the spine's own worst drop at 8.17% on VDD
+beside the keep-out, where the sensor's bump feeds no strap, on a vectorless 65.4 mW for the spine's cells.

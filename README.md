@@ -28,17 +28,17 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -255.9 ps at sign-off (conflict prediction into the issue register); top +12.9 ps placed on the placed tile's views, -59.8 ps after its clock tree on the routed tile's views | runs/tile_signoff.rst, runs/top_congestion.rst, runs/runs.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -133 ps at sign-off (shift, `scan_en` into the scan enables) and -33 ps in func (`scan_in[4]`); top -1.3 ps after its clock tree | runs/tile_signoff.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -255.9 ps at sign-off (conflict prediction into the issue register); routed top -225.5 ps at sign-off on the SRAM read data into the tiles, -263.2 ps in flat timing | runs/tile_signoff.rst, runs/top_route.rst, `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | tile -133 ps at sign-off (shift, `scan_en` into the scan enables) and -33 ps in func (`scan_in[4]`); routed top -34.6 ps at SS, -12.5 ps at FF, -36.5 ps in shift; flat timing -83.5 ps at SS and -27.4 ps at FF | runs/tile_signoff.rst, runs/top_route.rst |
 | tile IR drop within its share of 0.4% | 0.29% (VSS) on the workload's 8.975 mW at TT | runs/tile_signoff.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
 | about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
-| channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the placed databases |
-| SLVT at most 28% of cells | tile 0%, spine 13.8%, whole design 1.5% after placement | `make layout-targets` |
-| static IR drop at most 3% at 1.25 x peak power | 3.10 to 3.94% per tile placement, a pessimistic estimate from vectorless power (22.4 mW a tile against the 8.975 mW measured) on the tile's clock-tree database and the placed top | `make ir-per-placement` |
+| channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the routed databases |
+| SLVT at most 28% of cells | tile 0%, spine 10.6%, whole design 1.5% after routing | `make layout-targets` |
+| static IR drop at most 3% at 1.25 x peak power | 1.61 to 2.06% at every tile placement (tiles at the measured 8.975 mW, spine cells vectorless at 65.4 mW); the spine's own worst drop in the same run is 8.17% beside the keep-out; sign-off's static drop of the top at its own power 1.72% | `make ir-per-placement`, runs/top_route.rst |
 | BIST passes on all 16 banks | passes in RTL simulation and on the routed top's netlist with its routed tiles | bench run `bist`, `make sim-bist` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
