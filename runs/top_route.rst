@@ -125,8 +125,7 @@ Sign-off of the routed top
 ``signoff run signoff/smx_top.toml`` on this top was started twice beside each other: one run of every check and one
 of every check but mutants, coverage, gatesim, DRC and LVS. The whole run was stopped by the machine's out-of-memory
 killer 30 minutes in, while its DRC windows ran (297 windows, 40 done), after gatesim, bench and coverage had passed.
-DRC and LVS were then started alone and had not finished when this pass closed. The other figures below come from the
-second run.
+DRC and LVS were then run alone (``--only drc,lvs``, 38 minutes). The other figures below come from the second run.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +147,15 @@ second run.
    * - electrical
      - 224 pins over the slew limit at SS (worst 474 ps), and the spine's five ``scan_out`` ports meet logic with no
        buffer
-   * - drc, lvs
-     - not finished
+   * - sdc, constrained, exceptions
+     - pass on the routed top
+   * - clocks
+     - clock-pin slew at TT up to 188 ps against 60 at 28 of 1,976 clock pins, on the ring registers of the spine
+   * - drc
+     - 484 markers beyond a stock block's in 11 rule classes (112 M4 bends, via spacing and others), all in the spine
+       core
+   * - lvs
+     - 159 shorts from the same unfinished routing, one of them VDD to VSS
 
 The project's own checks on the same netlists all ran. The scan shift passes through all 45 chains, the four-state
 simulation and BIST on all 16 banks pass, and the layout targets pass at both levels, except the floorplan check's

@@ -14,7 +14,8 @@ every miss stands in signoff/pending with its figure. The tile passes every func
 check and misses routing, DRC, LVS, slack and slew (runs/tile_signoff.rst). The top was routed on the routed tile's
 views (runs/top_route.rst). Its netlist passes the bench, equivalence, the scan shift through all 45 chains, the
 four-state simulation and BIST on all 16 banks. It misses setup on the SRAM read data into the tiles, whose bank
-clocks came out late, and its router left 2,740 violations in the spine core. Since that pass the tile's flow has
+clocks came out late, and its router left 2,740 violations in the spine core, which sign-off reads as 484 DRC
+markers and 159 LVS shorts. Since that pass the tile's flow has
 gained a re-stitch of its scan chains on the clock tree, which cuts its hold buffers from 5,712 to 543 and has been
 taken only to global route so far (runs/tile_scan_restitch.rst). The top of this pass sits on the tile built before
 it. The specification is
