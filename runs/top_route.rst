@@ -161,5 +161,6 @@ The project's own checks on the same netlists all ran. The scan shift passes thr
 simulation and BIST on all 16 banks pass, and the layout targets pass at both levels, except the floorplan check's
 known report that tile chain 4 does not reach ``scan_out[4]``, where a hold buffer now sits between the gate and the
 port. Flat timing reads setup -263.2 ps at SS and hold -83.5 ps at SS and -27.4 ps at FF in func. IR per placement
-passes at every tile placement (1.61 to 2.06% at 1.25 x peak), and shows the spine's own worst drop at 8.17% on VDD
-beside the keep-out, where the sensor's bump feeds no strap, on a vectorless 65.4 mW for the spine's cells.
+passes at every tile placement (1.61 to 2.07% at 1.25 x peak), and shows the spine's own worst drop at 8.97% on VDD
+beside the keep-out, where the sensor's bump feeds no strap. The spine's cells count there with 77.2 mW, the top's
+sign-off power of 180.97 mW less eight tiles at 8.975 mW and 16 SRAMs at 2 mW.
