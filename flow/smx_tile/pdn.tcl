@@ -44,6 +44,48 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
+# thinned strap vias
+# Each M2-to-M5 via stack puts an M4 pad across a horizontal track, and with
+# a stack at every rail under every strap pair the straps' gcell columns held
+# 417 of the 459 overflowed gcells of the tile's global route. Each strap
+# keeps the stacks to every other rail of its net, offset by one rail from
+# its neighbour, so that every rail is still fed every 10.8 um.
+proc thin_strap_vias {core strap_offset strap_pitch row_height} {
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer ni {M2 M3 M4} || (![$box isVia] && $layer eq "M2")} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin] - $strap_offset}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]
+        set strap [expr {int(floor(double($x) / $strap_pitch))}]
+        set rail [expr {int(round(double($y) / $row_height)) / 2}]
+        if {($strap + $rail) % 2 == 1} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  utl::info FLW 15 "$removed strap vias and pads on M2 to M4 removed"
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+thin_strap_vias $core [expr {round(0.3 * $dbu)}] [expr {round(5.4 * $dbu)}] \
+  [[[lindex [$block getRows] 0] getSite] getHeight]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
