@@ -122,3 +122,36 @@ and M5):
 The flow's global and detailed route stages now give the clock nets M2 to M5. A detailed route of this global route
 was started and stopped in its first round, to free the machine, at 23,888 violations with 80% of the round done
 (tile-s4 ended that round at 37,963).
+
+Strap vias
+==========
+
+The congestion picture of the first pass shows the overflow as vertical stripes about 5.4 um apart inside the band,
+which is the pitch of the grid's M5 strap pairs. The overflowed gcells of the clocks-on-M2 global route were matched
+against the strap positions:
+
+.. code-block:: text
+
+   overflowed gcells                          459
+   of them in a gcell column under a strap    417
+   gcell columns under a strap                 35 of 218
+
+Each strap pair was joined to every rail of its net by an M2-to-M5 via stack, and each stack puts a pad on M3 and on
+M4. Under a strap pair that is an M4 pad at every rail, so the gcell columns there lose a good part of their M4 tracks
+in exactly the band where M4 is short. The M5 straps themselves cost no horizontal track.
+
+The grid now keeps, on each strap, the stacks to every other rail of its net, and neighbouring straps take the other
+half. Every rail is still joined every 10.8 um, and the M5 and M6 straps and the M6 pins are unchanged. 10,532 via
+shapes and pads are removed, and the power grid check still finds every shape of both nets connected. On the same
+clock-tree database (the one of ``build/tile-gr-clk``) the first global route gives:
+
+.. code-block:: text
+
+                               overflow (M2 / M3 / M4 / M5)
+   all strap vias               397  (91 / 3 / 301 / 2)
+   strap vias thinned            34  (11 / 0 / 23 / 0)
+   thinned, clocks on M4-M5     603  (9 / 0 / 546 / 48)
+
+The clock nets keep M2 to M5. A rail fed every 10.8 um instead of 5.4 um drops about four times as much along its own
+length, which at the tile's average current is still under 0.1 mV. The tile's own drop is measured again on the
+routed tile.

@@ -30,11 +30,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # global route
-# The queue's centre stays a track or two over in about a thousand gcells on
-# M4, and 50 rounds of rerouting took it only from 2,200 to 1,100 in 12
-# minutes. Ten rounds are run, and the overflow is left in the report.
+# With the grid's strap vias thinned, a few dozen gcell edges are left one
+# track over after ten rounds of rerouting, so thirty are run. Any overflow
+# that remains is left in the report.
 pin_access
-global_route -verbose -allow_congestion -congestion_iterations 10 \
+global_route -verbose -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/8_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 8_groute_first {SS FF}
