@@ -153,5 +153,6 @@ clock-tree database (the one of ``build/tile-gr-clk``) the first global route gi
    thinned, clocks on M4-M5     603  (9 / 0 / 546 / 48)
 
 The clock nets keep M2 to M5. A rail fed every 10.8 um instead of 5.4 um drops about four times as much along its own
-length, which at the tile's average current is still under 0.1 mV. The tile's own drop is measured again on the
+length. At the tile's average current (12.8 mA over 228 rows) that is about 0.4 mV, 0.05% of the supply, against
+0.1 mV before. The tile's own drop is measured again on the
 routed tile.

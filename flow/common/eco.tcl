@@ -96,6 +96,51 @@ proc connections {} {
 remove_fillers
 set before [connections]
 
+# clock leaves far from their registers
+# The tree builder can leave a leaf buffer far from the registers that it
+# drives. On the top, the ring clock's leaf buffers sat up to 117 um from
+# their registers' centre, and those leaves broke the clock slew limit. Each
+# such buffer moves to the centre of its loads, and the longer wire is then
+# the one above it, which drives a single buffer pin.
+proc move_clock_leaves {distance} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads < 2 || ![string match clkbuf* [$driver getName]]} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    lassign [$driver getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > $distance * $dbu} {
+      $driver setLocation $centre_x $centre_y
+      incr moved
+    }
+  }
+  utl::info FLW 165 "$moved clock leaf buffers moved to their loads"
+}
+
+if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
+  move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
+}
+
 # repair
 # Slew and capacitance first, then hold at FF and SS together, inside an
 # incremental global route, so that only the touched nets get new guides.
@@ -154,12 +199,28 @@ proc clear_routed_guides {} {
   }
 }
 
+# A large repair is routed again as a whole. On the top, 1,741 touched nets
+# made 17,159 violations in the first round of an incremental route, which
+# then stalled near 300, while the same router took the whole top from
+# 18,754 to none. Every wire goes, and the guides stay.
+global_route -end_incremental -allow_congestion
+if {$::env(ECO_REROUTE) eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 164 "$destroyed wires removed for a full detailed route"
+} else {
+  clear_routed_guides
+}
+
 # route
 # The router can stop with DRT-1231, a pin with no access point, on a net
 # that the repair did not touch but whose neighbour moved. That net's wires
 # go as well, and the route starts again.
-global_route -end_incremental -allow_congestion
-clear_routed_guides
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {tee -variable route_log "detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1"} message]} {
     break
