@@ -96,6 +96,12 @@ proc connections {} {
 remove_fillers
 set before [connections]
 
+# supply rails that a grid built before the feeds at the halos left unfed
+if {[info exists ::env(ECO_RAIL_FEEDS)]} {
+  source $::env(ECO_RAIL_FEEDS)
+  feed_edge_rails 1.0
+}
+
 # clock leaves far from their registers
 # The tree builder can leave a leaf buffer far from the registers that it
 # drives. On the top, the ring clock's leaf buffers sat up to 117 um from

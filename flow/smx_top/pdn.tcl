@@ -126,6 +126,9 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
+source [file join [file dirname [info script]] rail_feeds.tcl]
+feed_edge_rails 1.0
+
 # sensor bump
 # The VDD straps and vias under the sensor bump's footprint go, so the block
 # draws nothing from it. The keep-out below already holds no M1 to M7.

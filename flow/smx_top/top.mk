@@ -48,7 +48,7 @@ top-floorplan: top-synth tile-views
 .PHONY: top-pdn
 top-pdn: top-floorplan
 	$(TOP_STAGE) $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/bumps.csv \
-	  flow/smx_top/pdn.tcl $(TOP_KIT) -- \
+	  flow/smx_top/pdn.tcl flow/smx_top/rail_feeds.tcl $(TOP_KIT) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/3_pdn.log flow/smx_top/pdn.tcl
 
 .PHONY: top-scan
@@ -114,12 +114,13 @@ top-route: top-groute
 TOP_ECO = env ECO_CORNERS_KIT=flow/smx_top/corners.tcl ECO_INPUT=$(TOP_BUILD)/8_route.odb \
   ECO_OUTPUT=$(TOP_BUILD)/8_eco.odb ECO_SDC=$(TOP_SDC) ECO_BUILD=$(TOP_BUILD) ECO_STAGE=8_eco \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_SLVT=1 \
-  ECO_CLOCK_LEAF_DISTANCE=30 ECO_REROUTE=all
+  ECO_CLOCK_LEAF_DISTANCE=30 ECO_REROUTE=all ECO_RAIL_FEEDS=flow/smx_top/rail_feeds.tcl
 
 .PHONY: top-eco
 top-eco: top-route
 	$(TOP_STAGE) $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_route.odb $(TOP_SDC) flow/common/eco.tcl \
-	  flow/common/extract.tcl flow/common/constraints.tcl flow/common/timing_summary.tcl $(TOP_CORNERS) -- \
+	  flow/common/extract.tcl flow/common/constraints.tcl flow/common/timing_summary.tcl flow/smx_top/rail_feeds.tcl \
+	  $(TOP_CORNERS) -- \
 	  $(TOP_ECO) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco.log flow/common/eco.tcl
 
 .PHONY: top-final
