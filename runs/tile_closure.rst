@@ -156,3 +156,30 @@ The clock nets keep M2 to M5. A rail fed every 10.8 um instead of 5.4 um drops a
 length. At the tile's average current (12.8 mA over 228 rows) that is about 0.4 mV, 0.05% of the supply, against
 0.1 mV before. The tile's own drop is measured again on the
 routed tile.
+
+Global route and detailed route of the thinned grid
+===================================================
+
+The whole tile flow was run again from the grid (``build/tile-s7``, 6 threads, same synthesis). After the tree and its
+repair the tile read +4.4 ps of setup at SS and +10.2 / +1.8 ps of hold at SS / FF on placement parasitics, with 542
+hold buffers. Its global route:
+
+.. code-block:: text
+
+                                  overflow (M2 / M3 / M4 / M5)   setup / hold at SS    hold at FF
+   first route, 30 rounds          5  (0 / 1 / 4 / 0)            -210.4 / -36.8 ps      -40.3 ps
+   after slew repair (31 buffers)  not reported, GRT-0115        -240.1 / -20.6 ps      -40.8 ps
+
+The five edges are one track over, two of them in the strap columns nearest the tile's centre and two at its south
+edge. The same clock-tree database was routed again with 60 rounds (``build/tile-x4``): the first route then had no
+overflow at all, but the incremental route of the repaired nets still ended with congestion (GRT-0115). The stage now
+runs 60 rounds and routes the whole tile again after the repair instead of incrementally (``build/tile-s8``).
+
+In ``build/tile-s8`` (the same clock-tree database as tile-s7, routed by the stage as it now stands) both routes are
+clean:
+
+.. code-block:: text
+
+                                   overflow   setup / hold at SS    hold at FF
+   first route, 60 rounds           0         -187.0 / -34.8 ps     -41.2 ps
+   after repair, whole tile again   0         -204.7 / -33.1 ps     -26.4 ps

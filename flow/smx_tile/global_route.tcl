@@ -30,22 +30,22 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # global route
-# With the grid's strap vias thinned, a few dozen gcell edges are left one
-# track over after ten rounds of rerouting, so thirty are run. Any overflow
-# that remains is left in the report.
+# With the grid's strap vias thinned, a few gcell edges were left one track
+# over after 30 rounds of rerouting and none after 60.
 pin_access
-global_route -verbose -allow_congestion -congestion_iterations 30 \
+global_route -verbose -allow_congestion -congestion_iterations 60 \
   -congestion_report_file $reports/8_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 8_groute_first {SS FF}
 
 # repair
 # Only slew and capacitance are repaired here. Setup repair on the global
-# route's parasitics ran over 15 minutes without finishing a pass.
+# route's parasitics ran over 15 minutes without finishing a pass. An
+# incremental route of the 30 or so repaired nets ended with congestion, so
+# the whole tile is routed again.
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -verbose -allow_congestion -congestion_iterations 60 \
   -congestion_report_file $reports/8_groute_repair.rpt
 
 estimate_parasitics -global_routing
