@@ -210,3 +210,28 @@ clock nets were given M4 to M7. So the cause is the leaf buffer's place after le
 layers, not the leaf's span, and it is still open. The VSS drop
 sits at a hold buffer in the row just above the south tiles, and its cause has not been looked at yet. Both are the
 next work on the top, with the ECO stage's result.
+
+The VSS drop at the tile halos
+==============================
+
+The drop of 5.42% sat on the VSS rail at y = 68.58 um, the lowest rail of the spine above the south tiles, whose top
+edge is at 68.04 um with a halo of 0.54 um. Counting the M2-to-M5 via stacks on each rail of the re-routed top:
+
+.. code-block:: text
+
+   rail                       stacks    x of the stacks (um)
+   VSS 68.58 (halo edge)          5     0, 135, 270, 405, 537
+   VDD 68.85                    101     every strap pair
+   VSS 69.12                    100     every strap pair
+   VSS 193.86 (halo edge)         5     0, 135, 270, 405, 537
+
+pdngen stops the spine's M5 straps about half a micron inside the tiles' halos (the straps above the south tiles start
+at 69.10 um), so the rail at the halo's edge crosses no strap above a tile and is fed only in the channels between the
+tiles, 135 um apart. The same holds at the core's top and bottom edges and beside some bank groups. VDD's outermost
+rails lie inside the straps' span, which is why only VSS was hit.
+
+The grid stage now extends each M5 strap that ends within 1 um of a rail of its net over that rail, and gives the rail
+the via stack of the strap's nearest fed rail (``flow/smx_top/rail_feeds.tcl``). On the re-routed top that feeds 420
+crossings (98 at y = 258.7, 96 at 3.8, 98 at 68.6, 96 at 193.9, 27 beside the banks at 77 um and 5 elsewhere), and the
+grid check finds both nets fully connected. The ECO stage applies the same to a routed database whose grid was built
+before this, which is how the top below got it.

@@ -154,10 +154,11 @@ global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# legalisation of the new and resized cells only
+# legalisation of the new, resized and moved cells only
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
