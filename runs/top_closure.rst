@@ -235,3 +235,27 @@ the via stack of the strap's nearest fed rail (``flow/smx_top/rail_feeds.tcl``).
 crossings (98 at y = 258.7, 96 at 3.8, 98 at 68.6, 96 at 193.9, 27 beside the banks at 77 um and 5 elsewhere), and the
 grid check finds both nets fully connected. The ECO stage applies the same to a routed database whose grid was built
 before this, which is how the top below got it.
+
+The ECO stage's reroute
+=======================
+
+The incremental route of the repaired nets had stalled near 300 violations after a first round of 17,159, close to
+a whole route's. The stage now routes the top again as a whole after its repair (``ECO_REROUTE=all``): every signal
+and clock wire goes and the guides stay, since the same router had taken the whole top to no violation in eight
+rounds. It also moves each clock buffer that sits more than 30 um from the centre of its loads to that centre
+(``ECO_CLOCK_LEAF_DISTANCE``), for the ring clock's far leaves, and feeds the rails at the halos as above. The
+figures before the repair are those of the first try (setup -173.5 ps, after 1,149 SLVT swaps -72.3 ps, 250 hold and
+31 slew buffers); 30 clock buffers moved.
+
+The first whole reroute came down quickly and then held:
+
+.. code-block:: text
+
+   round        0      1      2     3    4    5    6    7    8    9   10   11
+   violations 19781   4628   4000   203   90   61   61   59   59   58   58   58
+
+The 58 were shorts and spacing on M1 to M4. The legaliser had moved 285 cells, the 250 hold buffers, the 31 slew
+buffers and the 4 resized cells, but not the 30 moved clock buffers: the stage locked every cell whose master was
+unchanged, whatever its place, so those buffers kept their unlegalised places on top of their neighbours. The run was
+stopped in round 12. The stage now locks a cell only when its master and its place are both unchanged, and on the
+second try the legaliser moved all 315.
