@@ -210,6 +210,56 @@ before the clock tree.
      - 295 (router, round 7)
      - 5,780 of 37,226 cells SLVT
      - top_closure.rst
+   * - tile-x2: tile-s4's clock-tree database, strap vias thinned
+     - smx_tile
+     - global route (first route only)
+     - -178.2
+     - -10,749
+     - -53.6 (SS), -55.8 (FF)
+     - 34 (M2 11, M4 23), was 397
+     - not run
+     - 10,532 via shapes and pads removed
+     - tile_closure.rst
+   * - tile-x3: as tile-x2, clock nets on M4 and M5
+     - smx_tile
+     - global route (first route only)
+     - -188.1
+     - -11,814
+     - -13.7 (SS), -22.5 (FF)
+     - 603 (M4 546)
+     - not run
+     - not recorded
+     - tile_closure.rst
+   * - tile-s7: whole flow from the thinned grid
+     - smx_tile
+     - global route (30 rounds), then detailed route
+     - -240.1
+     - -14,110
+     - -20.6 (SS), -40.8 (FF)
+     - 5 (first route); congested after repair
+     - 40,044 to 3 in 42 rounds, not ended at this writing
+     - 542 hold buffers
+     - tile_closure.rst
+   * - tile-s8: tile-s7's clock-tree database, 60 rounds, whole route after repair
+     - smx_tile
+     - global route
+     - -204.7
+     - -15,668
+     - -33.1 (SS), -26.4 (FF)
+     - 0 (first route and after repair)
+     - not run
+     - not recorded
+     - tile_closure.rst
+   * - top-s4 ECO stage, whole reroute, first try
+     - smx_top
+     - repair, rail feeds, 30 clock buffers moved, whole detailed route; stopped in round 12
+     - -72.3 (after the swaps)
+     - -643
+     - 250 hold buffers
+     - not run
+     - 58 (router, rounds 9 to 11), from 30 unlegalised clock buffers
+     - 420 rail crossings fed
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
