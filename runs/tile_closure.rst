@@ -183,3 +183,7 @@ clean:
                                    overflow   setup / hold at SS    hold at FF
    first route, 60 rounds           0         -187.0 / -34.8 ps     -41.2 ps
    after repair, whole tile again   0         -204.7 / -33.1 ps     -26.4 ps
+
+The congestion picture (runs/smx_tile_congestion.png, drawn by ``flow/common/picture_tile.tcl`` from
+``build/tile-s8/8_groute.odb``) shows the band in the middle still near full, without the stripes over 100% under the
+straps that the first pass's picture had.
