@@ -237,7 +237,7 @@ before the clock tree.
      - -14,110
      - -20.6 (SS), -40.8 (FF)
      - 5 (first route); congested after repair
-     - 40,044 to 3 in 42 rounds, not ended at this writing
+     - 40,044 to 3 in 32 rounds, held at 3 to round 43 and stopped, no database
      - 542 hold buffers
      - tile_closure.rst
    * - tile-s8: tile-s7's clock-tree database, 60 rounds, whole route after repair

@@ -187,3 +187,15 @@ clean:
 The congestion picture (runs/smx_tile_congestion.png, drawn by ``flow/common/picture_tile.tcl`` from
 ``build/tile-s8/8_groute.odb``) shows the band in the middle still near full, without the stripes over 100% under the
 straps that the first pass's picture had.
+
+The detailed route of tile-s7 (6 threads, beside the top's ECO stage) came down far faster than tile-s4's:
+
+.. code-block:: text
+
+   round        0      1      2     3     4     5     6    7    8    9   10   11   12 ... 16  20  21  28  32 ... 43
+   violations 40044 17186 16784  4919  2482  1479  1110  847  639  571  389  224  212 ...  43  11  10   5   3 ...  3
+
+From round 32 on it held three violations, and its rounds had grown to over 20 minutes each (round 43 was half done
+after 20 minutes). It was stopped there to free the machine for the top, so it wrote no database, and the tile's ECO
+stage, views and sign-off could not follow in this pass. The route of tile-s8, whose global route is clean, has not
+been run.
