@@ -259,3 +259,50 @@ buffers and the 4 resized cells, but not the 30 moved clock buffers: the stage l
 unchanged, whatever its place, so those buffers kept their unlegalised places on top of their neighbours. The run was
 stopped in round 12. The stage now locks a cell only when its master and its place are both unchanged, and on the
 second try the legaliser moved all 315.
+
+The second try (``build/top-s4``, 8 threads, beside the tile's route) took 92 minutes and ended on its own:
+
+.. code-block:: text
+
+   round        0      1      2     3    4    5 ... 45
+   violations 18810   4695   3942   137   1    1 ...  1
+
+The one violation left is an M2 spacing between ``clk_regs`` and obstruction shapes at (232.66, 134.07 um). The
+database was filled and streamed (``make top-gds`` on the first pass's tile views), and then extracted with the flow's
+own extraction and timed at SS and FF in one session (not sign-off):
+
+.. code-block:: text
+
+                             before the ECO stage     after it (final.odb)
+   setup at SS               -173.5 ps                 -96.5 ps, TNS -0.89 ns
+   hold at SS                 -20.9 ps                 -40.5 ps, TNS -0.28 ns
+   hold at FF                 -53.3 ps                 -64.6 ps, TNS -4.43 ns
+   slew pins over at SS         290                      109
+
+Setup gained 77 ps from the swaps, and the reroute gave back 24 of the 101 ps that the swaps read on the old
+parasitics. Hold got worse. The worst hold paths run into the spine's payload registers
+(``gen_port[6].u_stage.payload_wdata[51]`` from ``u_tile6``, and from ``u_rsp_xbar`` into ``payload_addr``), whose gated
+leaves were among the 30 clock buffers moved: the hold repair ran before the move took effect in timing, on parasitics
+that still held the old clock wires. Moving the leaves must come before the extraction that the repair reads, or be
+followed by a second hold pass; neither was run in this pass. Sign-off was not run on this database, since its
+parasitics stage alone took 35 minutes on the re-routed top.
+
+The rail feeds were measured with the project's IR script (``scripts/sta/ir_top.tcl``, 1.25 x peak, TT, sign-off's
+power table of the re-routed top) on the re-routed top before and after the feeds, with nothing else changed:
+
+.. code-block:: text
+
+                                         before feeds              after feeds
+   spine's worst VSS drop                6.59% (hold22073, 219.8, 68.6 um)   1.53% (place19368, 401.4, 194.4 um)
+   spine's worst VDD drop                1.78% (u_bank6.u_ram)     1.78% (u_bank6.u_ram)
+   worst placement, top + tile           2.10% (u_tile7, VDD)      2.10% (u_tile7, VDD)
+
+The spine's share at 1.25 x is 2.5%, so the VSS miss is cured on that database. Sign-off's own IR check has not read a
+top with the feeds yet.
+
+Clock-pin slew at TT on the same extraction (the flow's own, one TT session, every input pin of the clock network,
+not sign-off's check): 11 of 2,019 pins are over 60 ps, against 103 at sign-off before the ECO stage. The worst are
+``u_ring_node.out_data[5]`` at 302 ps on ``clknet_4_7__leaf_ring_clk_regs`` (a leaf whose nine registers span 130 um,
+so one of them stays far from the moved buffer), ``u_resv.sc_fail[0]`` at 163 ps on ``clknet_2_0_0_clk_regs``, eight
+ring registers at 61 to 81 ps behind the tree's long-wire buffers (``net21086``, ``net21087``) and ``u_tile6/ring_clk``
+at 61 ps. Leaves that span more than the moved buffer can reach need splitting, which the stage does not do.
