@@ -260,6 +260,16 @@ before the clock tree.
      - 58 (router, rounds 9 to 11), from 30 unlegalised clock buffers
      - 420 rail crossings fed
      - top_closure.rst
+   * - top-s4 ECO stage, whole reroute, second try (moved cells legalised)
+     - smx_top
+     - ECO stage to GDS, extracted by the flow (not sign-off)
+     - -96.5
+     - -886
+     - -40.5 (SS), -64.6 (FF)
+     - not run
+     - 1 (router, M2 spacing, clk_regs)
+     - 109 slew pins at SS; 11 clock pins over 60 ps at TT
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
