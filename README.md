@@ -10,16 +10,18 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 ![smx_top after routing, with its signal wires](runs/smx_top_route.png)
 
 The design is not signed off. Both levels went through a first full pass to GDS and a `signoff run` each, and the
-closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The
-top was placed again with a 170 um spine core and its bank groups in the spine's empty ends, got bank clock taps
-measured per candidate, and detail-routed with no router violation left, on the first pass's tile views (setup
--173.5 ps at sign-off). Its ECO stage (`make top-eco`) swaps failing setup paths to SLVT (-72.3 ps), repairs hold and
-slew on the extracted routing and now routes the whole top again, which ended at one router violation. The tile's global-route overflow came from the
-grid's M5 strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each strap joined to every
-other rail of its net, staggered, the tile's global route has no overflowed edge, and its detailed route, which had stalled at
-409 violations, came down to a handful. The top's VSS drop of 5.42% came from the rails at the tile halos' edges,
-which no strap crossed, and the grid stage now feeds them. The project's IR script had counted cell power twice, and
-corrected it reads every tile placement at 1.09 to 1.48% and the spine at 1.87% at 1.25 x peak. Every miss stands in
+closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The top
+was placed again with a 170 um spine core and its bank groups in the spine's empty ends, got bank clock taps measured
+per candidate, and detail-routed with no router violation left, on the first pass's tile views (setup -173.5 ps at
+sign-off). Its ECO stage (`make top-eco`) swaps failing setup paths to SLVT, repairs hold and slew on the extracted
+routing and now routes the whole top again, which ended at one router violation with setup at -96.5 ps on the flow's
+own extraction and hold worse than before (-64.6 ps at FF). The tile's global-route overflow came from the grid's M5
+strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each strap joined to every other rail of
+its net, staggered, the tile's global route has no overflowed edge, and a detailed route of the thinned grid, where
+the old one had stalled at 409 violations, came down to 3, but was stopped without a database, so the top still sits
+on the first pass's tile. The top's VSS drop of 5.42% came from the rails at the tile halos' edges, which no strap
+crossed, and the grid stage now feeds them. The project's IR script had counted cell power twice, and corrected it
+reads every tile placement at 1.09 to 1.48% and the spine at 1.87% at 1.25 x peak. Every miss stands in
 signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
