@@ -223,10 +223,14 @@ proc buffer_scan_ports {} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      # The port keeps its own net, so that no inner net carries the port's
+      # name into the netlist, where it would be a second driver of the port.
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     $buffer setLocation [$pin xMin] [$pin yMin]
