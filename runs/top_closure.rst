@@ -306,3 +306,34 @@ not sign-off's check): 11 of 2,019 pins are over 60 ps, against 103 at sign-off 
 so one of them stays far from the moved buffer), ``u_resv.sc_fail[0]`` at 163 ps on ``clknet_2_0_0_clk_regs``, eight
 ring registers at 61 to 81 ps behind the tree's long-wire buffers (``net21086``, ``net21087``) and ``u_tile6/ring_clk``
 at 61 ps. Leaves that span more than the moved buffer can reach need splitting, which the stage does not do.
+
+Simulations of the ECO stage's netlist
+======================================
+
+``make sim`` was run on the ECO stage's netlist (``build/top-s4/final.v``) with the first pass's tile netlist
+(``build/smx_tile/final.v``), in ``build/gatesim-s4eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, the tile's chains
+     - pass
+   * - scan shift, all 45 chains of the top with its eight tiles
+     - pass
+   * - four-state simulation of the RTL after reset
+     - pass
+   * - four-state simulation of the top's netlist after reset (Icarus)
+     - fails to build: ``uwire "scan_out" must have a single driver, found (6)``
+   * - BIST on all 16 banks (``make sim-bist``)
+     - pass, every bank
+
+The four-state build found a netlist fault. The spine's own scan outputs ``scan_out[40]`` to ``scan_out[44]`` are
+driven by their AND gates and, through ``assign``, by their port buffers. The scan port buffering moved each output
+port to the buffer's new net and left the logic net under the port's name, so ``write_verilog`` wrote a wire of the
+port's name driven by the gate and assigned the buffer's net to the port as well. The layout itself is connected as
+intended (gate, buffer, port). The buffering now keeps each output port on its own net and moves the logic to the
+new net, and a test of it on the tile writes no such ``assign``. The top's database and netlist of this pass still
+carry the fault, so the four-state simulation of the top's netlist stays a listed miss until the top is placed again.
+Verilator accepts the double driver, which is why the scan shift and BIST runs above built.
