@@ -297,8 +297,20 @@ power table of the re-routed top) on the re-routed top before and after the feed
    spine's worst VDD drop                1.78% (u_bank6.u_ram)     1.78% (u_bank6.u_ram)
    worst placement, top + tile           2.10% (u_tile7, VDD)      2.10% (u_tile7, VDD)
 
-The spine's share at 1.25 x is 2.5%, so the VSS miss is cured on that database. Sign-off's own IR check has not read a
-top with the feeds yet.
+The spine's share at 1.25 x is 2.5%, so the VSS miss is cured on that database. Sign-off then read the ECO stage's
+database, which carries the feeds (``signoff run signoff/smx_top.toml -D build=build/top-s4 --only
+grid,parasitics,power,ir -j 8 --out build/signoff-s4-eco``, first pass's tile views):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 893 s
+   PASS  power        4 of 4 items passed, 1583 s
+   FAIL  ir           2 of 3 items passed, 2448 s
+           fail pending/*: nothing fails under the pending row smx_top:ir: remove the row
+
+   static drop at 1 x    VDD 1.64%   VSS 1.49%   (at most 2%; VSS was 5.42%)
+
+The IR row is removed from signoff/pending. The run's parasitics check had not ended when the pass closed.
 
 Clock-pin slew at TT on the same extraction (the flow's own, one TT session, every input pin of the clock network,
 not sign-off's check): 11 of 2,019 pins are over 60 ps, against 103 at sign-off before the ECO stage. The worst are

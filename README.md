@@ -20,7 +20,7 @@ strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each
 its net, staggered, the tile's global route has no overflowed edge, and a detailed route of the thinned grid, where
 the old one had stalled at 409 violations, came down to 3, but was stopped without a database, so the top still sits
 on the first pass's tile. The top's VSS drop of 5.42% came from the rails at the tile halos' edges, which no strap
-crossed, and the grid stage now feeds them. The project's IR script had counted cell power twice, and corrected it
+crossed. The grid stage now feeds them, and sign-off's IR check passes on the ECO stage's top (VSS 1.49%). The project's IR script had counted cell power twice, and corrected it
 reads every tile placement at 1.09 to 1.48% and the spine at 1.87% at 1.25 x peak. Every miss stands in
 signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -43,7 +43,7 @@ below called for no RTL change).
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the routed databases |
 | SLVT at most 28% of cells | tile 0% on the first routed tile; the top's ECO stage leaves the spine at 15.5% (5,780 of 37,226 cells) | `make layout-targets`, runs/top_closure.rst |
-| static IR drop at most 3% at 1.25 x peak power | 1.09 to 1.48% at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 8.975 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.87% (VDD) and 1.82% (VSS) against its 2.5% share, on the first pass's routed top; sign-off's static drop at 1 x: first routed top 1.72%, re-routed top VDD 1.64% and VSS 5.42% at one hold buffer on a rail at a tile halo's edge; with those rails fed, the project's script reads the spine's VSS worst at 1.25 x down from 6.59% to 1.53% on the same database (sign-off not yet run on it) | `make ir-per-placement`, runs/top_ir.rst, runs/top_closure.rst |
+| static IR drop at most 3% at 1.25 x peak power | 1.09 to 1.48% at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 8.975 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.87% (VDD) and 1.82% (VSS) against its 2.5% share, on the first pass's routed top; sign-off's static drop at 1 x: first routed top 1.72%, re-routed top VDD 1.64% and VSS 5.42% at one hold buffer on a rail at a tile halo's edge; with those rails fed, the project's script reads the spine's VSS worst at 1.25 x down from 6.59% to 1.53% on the same database, and sign-off's static drop of the ECO stage's top is VDD 1.64% and VSS 1.49% at 1 x (pass) | `make ir-per-placement`, runs/top_ir.rst, runs/top_closure.rst |
 | BIST passes on all 16 banks | passes in RTL simulation and on the routed top's netlist with its routed tiles | bench run `bist`, `make sim-bist` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
