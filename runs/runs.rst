@@ -268,7 +268,7 @@ before the clock tree.
      - -40.5 (SS), -64.6 (FF)
      - not run
      - 1 (router, M2 spacing, clk_regs)
-     - 109 slew pins at SS; 11 clock pins over 60 ps at TT
+     - 109 slew pins at SS; 11 clock pins over 60 ps at TT; sign-off IR VDD 1.64%, VSS 1.49% at 1 x
      - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated

@@ -20,9 +20,9 @@ strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each
 its net, staggered, the tile's global route has no overflowed edge, and a detailed route of the thinned grid, where
 the old one had stalled at 409 violations, came down to 3, but was stopped without a database, so the top still sits
 on the first pass's tile. The top's VSS drop of 5.42% came from the rails at the tile halos' edges, which no strap
-crossed. The grid stage now feeds them, and sign-off's IR check passes on the ECO stage's top (VSS 1.49%). The project's IR script had counted cell power twice, and corrected it
-reads every tile placement at 1.09 to 1.48% and the spine at 1.87% at 1.25 x peak. Every miss stands in
-signoff/pending with its figure. The specification is
+crossed. The grid stage now feeds them, and sign-off's IR check passes on the ECO stage's top (VSS 1.49%). The
+project's IR script had counted cell power twice, and corrected it reads every tile placement at 1.09 to 1.48% and the
+spine at 1.87% at 1.25 x peak. Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the placed tile is at the specification's 58%, and
