@@ -310,7 +310,8 @@ grid,parasitics,power,ir -j 8 --out build/signoff-s4-eco``, first pass's tile vi
 
    static drop at 1 x    VDD 1.64%   VSS 1.49%   (at most 2%; VSS was 5.42%)
 
-The IR row is removed from signoff/pending. The run's parasitics check had not ended when the pass closed.
+The parasitics check passed too (3 of 3, 2,807 s), and power at the workload is 180.02 mW. The IR row is removed from
+signoff/pending. Slack, clocks, electrical, DRC and LVS were not run on this database.
 
 Clock-pin slew at TT on the same extraction (the flow's own, one TT session, every input pin of the clock network,
 not sign-off's check): 11 of 2,019 pins are over 60 ps, against 103 at sign-off before the ECO stage. The worst are
