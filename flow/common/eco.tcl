@@ -3,7 +3,9 @@
 source $::env(ECO_CORNERS_KIT)
 source $::env(FLOW_COMMON)/constraints.tcl
 source $::env(FLOW_COMMON)/timing_summary.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 read_db $::env(ECO_INPUT)
+name_scan_port_nets
 set ::clock_tree_built 1
 read_constraints $::env(ECO_SDC)
 set_dont_use $dont_use
@@ -145,6 +147,111 @@ proc move_clock_leaves {distance} {
 
 if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
   move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
+}
+
+# clock sinks far from their driver
+# A leaf can drive two groups of registers far apart: on the top, one ring
+# leaf drove seven registers at x = 188 um and one at x = 3 um, and moving
+# the buffer to the centre of its loads left both groups 35 to 150 um away
+# (302 ps clock-pin slew at TT). Wire buffers that slew repair put on clock
+# nets have the same fault. Every clock pin further than the distance from
+# its driver goes to a new buffer of the tree's own cell at the centre of
+# the far pins near it (within half the distance of the furthest one).
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc split_far_clock_sinks {distance master_name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {$distance * $dbu}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 167 "no cell $master_name"
+  }
+  # clock pins by net, from the timing graph
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  set split_nets 0
+  foreach name [lsort [dict keys $nets]] {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set far {}
+    foreach iterm [dict get $nets $name] {
+      lassign [pin_xy $iterm] x y
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $limit} {
+        lappend far [list $d $x $y $iterm]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    incr split_nets
+    set far [lsort -integer -decreasing -index 0 $far]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] d sx sy
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink d x y iterm
+        if {abs($x - $sx) + abs($y - $sy) <= $limit / 2} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set buffer_name clksplit_$added
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set new_net [odb::dbNet_create $block ${buffer_name}_net]
+      $new_net setSigType [$net getSigType]
+      foreach sink $group {
+        set iterm [lindex $sink 3]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 166 "$added clock buffers added on $split_nets nets for pins over $distance um from their driver"
+}
+
+if {[info exists ::env(ECO_CLOCK_SPLIT_DISTANCE)]} {
+  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L
 }
 
 # repair

@@ -240,3 +240,35 @@ proc buffer_scan_ports {} {
   utl::info FLW 33 "scan ports buffered: [llength $buffered] ($buffered)"
   return $buffered
 }
+
+# Gives each scan port's net the port's name
+# Databases whose scan ports were buffered before buffer_scan_ports kept the
+# port on its own net hold the logic under the port's name and the port on
+# the buffer's net, and write_verilog then drives the port twice (the logic
+# and an assign). The two nets swap names here; nothing else changes.
+proc name_scan_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out|en)} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      if {[llength [$other getBTerms]] > 0} {
+        utl::error FLW 34 "net $name carries a port of its own"
+      }
+      $other rename ${base}_port_logic
+    }
+    $net rename $name
+    incr renamed
+  }
+  utl::info FLW 35 "scan port nets renamed: $renamed"
+  return $renamed
+}

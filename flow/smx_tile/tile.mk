@@ -115,7 +115,7 @@ TILE_ECO = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BU
 .PHONY: tile-eco
 tile-eco: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/8_eco.odb $(TILE_BUILD)/8_route.odb $(TILE_SDC_ALL) \
-	  flow/common/eco.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  flow/common/eco.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_ECO) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco.log flow/common/eco.tcl
 
 # final database, netlist and parasitics

@@ -111,21 +111,36 @@ top-route: top-groute
 
 # Hold and setup repaired on the extracted routing, and the touched nets
 # routed again
-TOP_ECO = env ECO_CORNERS_KIT=flow/smx_top/corners.tcl ECO_INPUT=$(TOP_BUILD)/8_route.odb \
-  ECO_OUTPUT=$(TOP_BUILD)/8_eco.odb ECO_SDC=$(TOP_SDC) ECO_BUILD=$(TOP_BUILD) ECO_STAGE=8_eco \
-  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_SLVT=1 \
+TOP_ECO_COMMON = ECO_CORNERS_KIT=flow/smx_top/corners.tcl ECO_SDC=$(TOP_SDC) ECO_BUILD=$(TOP_BUILD) \
+  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_SLVT=1
+TOP_ECO = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_route.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco.odb ECO_STAGE=8_eco \
   ECO_CLOCK_LEAF_DISTANCE=30 ECO_REROUTE=all ECO_RAIL_FEEDS=flow/smx_top/rail_feeds.tcl
+TOP_ECO_SCRIPTS = flow/common/eco.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl \
+  flow/common/timing_summary.tcl
 
 .PHONY: top-eco
 top-eco: top-route
-	$(TOP_STAGE) $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_route.odb $(TOP_SDC) flow/common/eco.tcl \
-	  flow/common/extract.tcl flow/common/constraints.tcl flow/common/timing_summary.tcl flow/smx_top/rail_feeds.tcl \
-	  $(TOP_CORNERS) -- \
+	$(TOP_STAGE) $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) \
+	  flow/smx_top/rail_feeds.tcl $(TOP_CORNERS) -- \
 	  $(TOP_ECO) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco.log flow/common/eco.tcl
 
+# A second pass on the first one's routing: the hold repair of the first pass
+# read parasitics from before its clock leaf buffers moved, so it runs again
+# on the moved tree. Clock pins far from their drivers get buffers of their
+# own. The top is routed again as a whole: routing only the 2,624 touched
+# nets, with the others held, went from 17,838 violations to 320 in seven
+# rounds and stayed there.
+TOP_ECO2 = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_eco.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco2.odb ECO_STAGE=8_eco2 \
+  ECO_CLOCK_SPLIT_DISTANCE=45 ECO_REROUTE=all
+
+.PHONY: top-eco2
+top-eco2: top-eco
+	$(TOP_STAGE) $(TOP_BUILD)/8_eco2.odb $(TOP_BUILD)/8_eco.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
+	  $(TOP_ECO2) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco2.log flow/common/eco.tcl
+
 .PHONY: top-final
-top-final: top-eco
-	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
+top-final: top-eco2
+	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco2.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/9_final.log flow/smx_top/final.tcl
 
 # GDS: the cells', the tile's and the routed top's. The tech file names its
