@@ -199,3 +199,20 @@ From round 32 on it held three violations, and its rounds had grown to over 20 m
 after 20 minutes). It was stopped there to free the machine for the top, so it wrote no database, and the tile's ECO
 stage, views and sign-off could not follow in this pass. The route of tile-s8, whose global route is clean, has not
 been run.
+
+Detailed route of the clean global route
+========================================
+
+``make tile-route TILE_BUILD=build/tile-s8 TILE_THREADS=8`` (the flow's detailed route, no round cap, on tile-s8's
+global route with no overflowed edge, beside the top's second ECO pass):
+
+.. code-block:: text
+
+   round        0      1      2     3     4     5     6    7    8    9   10   11   12   13   14  15  16  18  20  22  23  27  29  32 ... 41
+   violations 38632 17838 17241  6070  3051  2112  1649 1261 1053  789  424  257  227  171  105  95  63  38  25   8   5   3   2   1 ...  1
+
+The route came down faster and further than tile-s7's (3 left from round 32), and from round 32 on one violation
+stays: a short on M3 between VDD and ``clknet_3_6__leaf_u_req_queue.g_entry[20].entry_clk`` at (77.13, 13.21) um,
+where an M3 pad of a strap's via stack sits on the VDD rail at y = 13.23 um. The other violations of the late rounds
+lay in the same strap column (x = 77 um) over the queue's packed age-matrix registers (around 77 to 80, 45 to 48 um),
+where tile-s7's last three also were. Rounds took under a minute to 11 minutes each up to round 41.
