@@ -350,3 +350,36 @@ intended (gate, buffer, port). The buffering now keeps each output port on its o
 new net, and a test of it on the tile writes no such ``assign``. The top's database and netlist of this pass still
 carry the fault, so the four-state simulation of the top's netlist stays a listed miss until the top is placed again.
 Verilator accepts the double driver, which is why the scan shift and BIST runs above built.
+
+Second ECO pass
+===============
+
+The first ECO pass's hold repair had read parasitics from before its 30 clock leaf buffers moved. A second pass
+(``make top-eco2``, ``flow/common/eco.tcl`` again, input ``8_eco.odb`` of top-s4, copied to ``build/top-s5``, 6 threads,
+first pass's tile views) extracts the moved tree, swaps, repairs slew and hold again, and splits the clock nets whose
+pins lie far from their driver: every clock pin more than 45 um (Manhattan) from its driver goes to a new BUFx12 at the
+centre of the far pins near it. On the ECO database a dry count gave 19 buffers on 14 nets at 40 um and 11 on 9 nets
+at 60 um; the ring leaf with registers at x = 3 and x = 188 um, the two long-wire buffers ahead of ring registers,
+``u_resv.sc_fail[0]`` 107 um from its driver and ``u_tile6/ring_clk`` 127 um from its delay buffer are among them.
+The stage also renames the spine's scan output nets after their ports (``name_scan_port_nets`` in
+``flow/common/scan.tcl``), so the written netlist no longer drives ``scan_out[40..44]`` twice; on tile-s8's database
+the same call removed the five ``assign`` lines that its netlist had.
+
+.. code-block:: text
+
+   on the first pass's routing, extracted      setup WNS / TNS at SS     hold WNS / TNS at SS    hold WNS / TNS at FF
+   before the second pass                      -96.5 / -886.3 ps         -40.5 / -284.2 ps       -64.6 / -4434.5 ps
+   after 110 more SLVT swaps                   -96.5 / -602.8 ps         -40.5 / -284.2 ps       -64.6 / -4443.8 ps
+
+   16 clock buffers on 13 nets; slew repair 5 buffers on 19 nets; hold repair 997 buffers at 369 endpoints
+
+The first try routed only the 2,623 touched nets and held the others (``ECO_REROUTE=touched``):
+
+.. code-block:: text
+
+   round        0     1    2    3    4    5 ... 10
+   violations 17838 8186  774  522  334  322 ...  320
+
+It was stopped after round 10. With the untouched nets held, a violation between a touched net and a held one can only
+be mended by the touched net, which is how the first pass's incremental try had stalled near 300 as well. The stage
+now routes the whole top again, as the first pass does.
