@@ -145,9 +145,6 @@ proc move_clock_leaves {distance} {
   utl::info FLW 165 "$moved clock leaf buffers moved to their loads"
 }
 
-if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
-  move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
-}
 
 # clock sinks far from their driver
 # A leaf can drive two groups of registers far apart: on the top, one ring
@@ -250,14 +247,20 @@ proc split_far_clock_sinks {distance master_name} {
   utl::info FLW 166 "$added clock buffers added on $split_nets nets for pins over $distance um from their driver"
 }
 
+
+# repair
+# The clock tree's changes, then slew and capacitance, then hold at FF and SS
+# together, all inside an incremental global route, so that the touched nets
+# get new guides. With the split ahead of the incremental route, six of its
+# sixteen new nets had no guides, the detailed route left them without a
+# wire, and sign-off's LVS found those six open (build/top-s5).
+global_route -start_incremental
+if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
+  move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
+}
 if {[info exists ::env(ECO_CLOCK_SPLIT_DISTANCE)]} {
   split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L
 }
-
-# repair
-# Slew and capacitance first, then hold at FF and SS together, inside an
-# incremental global route, so that only the touched nets get new guides.
-global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
