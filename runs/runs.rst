@@ -270,6 +270,36 @@ before the clock tree.
      - 1 (router, M2 spacing, clk_regs)
      - 109 slew pins at SS; 11 clock pins over 60 ps at TT; sign-off IR VDD 1.64%, VSS 1.49% at 1 x
      - top_closure.rst
+   * - tile-s8 detailed route (no round cap)
+     - smx_tile
+     - detailed route, stopped in round 43
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 (router, round 32 to 43: M3 short VDD to a queue entry's clock leaf at a strap via stack)
+     - no database written; the stage now stops after 34 rounds
+     - tile_closure.rst
+   * - top-s5: second ECO pass, touched nets only
+     - smx_top
+     - hold repair again on the moved tree, 16 clock split buffers, reroute of 2,623 nets; stopped in round 10
+     - -96.5 (flow's extraction, before)
+     - -603 (after 110 more swaps)
+     - -40.5 (SS), -64.6 (FF) before repair; 997 hold buffers
+     - not run
+     - 320 (router, rounds 5 to 10)
+     - the untouched nets held, so the route stalled
+     - top_closure.rst
+   * - top-s5: second ECO pass, whole reroute
+     - smx_top
+     - ECO stage to GDS, sign-off (parasitics, slack, electrical, lvs)
+     - -94.0 (func), -35.8 (bist)
+     - -606
+     - -78.1 (SS), -94.6 (FF), at a register whose clock net is open
+     - not run
+     - 1 (router, M2 spacing, clk_regs at the keep-out)
+     - LVS 6 opens (split clock nets left without guides), no short; 72 slew pins at SS
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

@@ -383,3 +383,56 @@ The first try routed only the 2,623 touched nets and held the others (``ECO_RERO
 It was stopped after round 10. With the untouched nets held, a violation between a touched net and a held one can only
 be mended by the touched net, which is how the first pass's incremental try had stalled near 300 as well. The stage
 now routes the whole top again, as the first pass does.
+
+The stage was then run with the whole top routed again (``ECO_REROUTE=all``, same inputs, 6 threads):
+
+.. code-block:: text
+
+   round        0     1     2    3   4   5   6   7 ... 10
+   violations 19129  4443  4018  180  8   4   4   1 ...   1
+
+The one left is the same kind as the first pass's: M2 spacing between ``clk_regs`` and the keep-out's obstruction at
+(232.66, 132.68) um, where the root net runs along the keep-out's west edge (x = 232.686 um) on its way from
+``clkbuf_regs_0_clk`` (208.7, 132.2) to ``clkbuf_0_clk_regs`` (235.2, 153.2). The obstruction stands for the keep-out
+and holds no metal of its own.
+
+Sign-off of the second pass
+---------------------------
+
+``make top-gds`` (fill, netlist, GDS with the first pass's tile GDS), then ``signoff run signoff/smx_top.toml -D
+build=build/top-s5 --only parasitics,slack,clocks,electrical,routing,antenna,drc,lvs -j 6 --out build/signoff-s5``:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 1722 s
+           fail opens: 6 of 41439 nets open: clksplit_15_net (u_ring_node.out_data[2]$_SDFF_PN0_/CLK on M1 ...
+   OPEN  electrical   10 of 19 items passed, 2564 s
+           fail slew/func/SS: 72 pins over; worst _30517_/A1 0.4374 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 2568 s
+           fail SS: 6 of 41437 loaded nets have no or partial parasitics (unrouted or open?): clksplit_0_net, ...
+   OPEN  slack        43 of 54 items passed, 2568 s
+           fail setup/func/SS: -0.094037 ns (at least 0), dsp_req_valid[3] to u_tile3/dsp_req_valid; 17 of 6557 endpoints miss, by 0.6062 ns in all
+           fail hold/func/SS: -0.078105 ns (at least 0), u_ring_node.out_data[7]$_SDFF_PN0_/QN to u_ring_node.out_data[5]$_SDFF_PN0_/SI; 3 of 6534 endpoints miss
+           fail hold/func/FF: -0.094601 ns (at least 0), (same path); 29 of 6534 endpoints miss, by 0.3294 ns in all
+           fail setup/bist/SS: -0.035841 ns (at least 0), u_bist.gen_bank[1].step[10]$_SDFFE_PN0P_/QN to u_bank1.u_ram/wd_in[19]; 9 of 6549 endpoints miss
+
+The LVS found no short: the first routed top's 159 shorts, the VDD-to-VSS group among them, are gone with the routing
+that had left them (finding F7). Its six opens are six of the sixteen nets that the clock split made. The split ran
+ahead of the stage's incremental global route, so those six nets got no guides, and the detailed route, which routes
+only nets with guides, left them without a wire (a query of ``8_eco2.odb``: six ``clksplit_*_net`` with no wire and
+no guide, ten with both). The parasitics failure is the same six nets, and the worst hold path ends at
+``u_ring_node.out_data[5]``, whose clock pin is on one of them, so that hold figure rests on an unrouted clock net.
+The stage now moves and splits the tree inside the incremental global route; it has not been run again.
+
+Against the first pass's sign-off (before its ECO stage) setup went from -173.5 ps on 367 endpoints to -94.0 ps on
+17, all of them DSP inputs into the tiles (the BIST mode also has nine BIST paths into ``u_bank1`` at up to -35.8 ps),
+and slew from 290 pins over at SS to 72. The DSP input paths are set by the tiles' clock. On the flow's extraction of
+the first ECO pass (``build/top-s4/reports_check``), ``u_tile3/clk`` is reached at 327 ps at SS while the port budget
+counts from the spine's mean register arrival, 764 ps, and the tile's model puts 211 ps of setup on
+``dsp_req_valid``; with the 400 ps budget and 30 ps of uncertainty the path is 96.5 ps short. The top's clock-tree
+stage (``flow/smx_top/cts.tcl``) delays each tile's clock pin to the latest tile's; nothing in it aims the tiles at
+the spine's mean arrival less the tile's own insertion delay, which is where the DSP budgets count from.
+
+``make sim`` on this netlist (``build/gatesim-s5``, first pass's tile netlist): scan shift of the tile and of all 45
+top chains pass, the four-state simulation of the RTL and of the top's netlist pass (the top's netlist now builds,
+with no ``assign`` left), and BIST passes on all 16 banks.

@@ -15,11 +15,16 @@ was placed again with a 170 um spine core and its bank groups in the spine's emp
 per candidate, and detail-routed with no router violation left, on the first pass's tile views (setup -173.5 ps at
 sign-off). Its ECO stage (`make top-eco`) swaps failing setup paths to SLVT, repairs hold and slew on the extracted
 routing and now routes the whole top again, which ended at one router violation with setup at -96.5 ps on the flow's
-own extraction and hold worse than before (-64.6 ps at FF). The tile's global-route overflow came from the grid's M5
+own extraction and hold worse than before (-64.6 ps at FF). A second ECO pass (`make top-eco2`) repairs hold again on
+the moved tree and gives clock pins far from their driver buffers of their own. Sign-off of it (build/top-s5) reads
+setup -94.0 ps at SS on 17 endpoints, all DSP inputs into the tiles, 72 slew pins over at SS (290 before the ECO
+stages), and an LVS with no short but six opens: six of the split's new clock nets got no route guides and no wire.
+The stage now splits inside its incremental global route, and has not been run again. The tile's global-route overflow came from the grid's M5
 strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each strap joined to every other rail of
-its net, staggered, the tile's global route has no overflowed edge, and a detailed route of the thinned grid, where
-the old one had stalled at 409 violations, came down to 3, but was stopped without a database, so the top still sits
-on the first pass's tile. The top's VSS drop of 5.42% came from the rails at the tile halos' edges, which no strap
+its net, staggered, the tile's global route has no overflowed edge, and its detailed route, where the old one had
+stalled at 409 violations, came down to one violation by round 32 and held it to round 43, when it was stopped without
+a database; the stage now stops after 34 rounds. The top still sits on the first pass's tile, and the tile's setup at
+global route (-204.7 ps) is far from closed. The top's VSS drop of 5.42% came from the rails at the tile halos' edges, which no strap
 crossed. The grid stage now feeds them, and sign-off's IR check passes on the ECO stage's top (VSS 1.49%). The
 project's IR script had counted cell power twice, and corrected it reads every tile placement at 1.09 to 1.48% and the
 spine at 1.87% at 1.25 x peak. Every miss stands in signoff/pending with its figure. The specification is
@@ -33,8 +38,8 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -255.9 ps at sign-off on the first routed tile, -204.7 ps at global route on the thinned grid (tile-s8); re-routed top -173.5 ps at sign-off before its ECO stage (BIST and payload into the outer banks), -96.5 ps after the ECO stage on the flow's own extraction (not sign-off) | runs/tile_signoff.rst, runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -133 ps at sign-off (shift) on the first routed tile; re-routed top -16.4 ps at SS and -44.3 ps at FF at sign-off, -40.5 ps and -64.6 ps after the ECO stage on the flow's own extraction (moved clock leaves, open); flat timing of the first pass -83.5 ps at SS and -27.4 ps at FF | runs/tile_signoff.rst, runs/top_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -255.9 ps at sign-off on the first routed tile, -204.7 ps at global route on the thinned grid (tile-s8); re-routed top -173.5 ps at sign-off before its ECO stage (BIST and payload into the outer banks), -96.5 ps after the ECO stage on the flow's own extraction (not sign-off); -94.0 ps at sign-off after the second ECO pass (17 DSP input endpoints; -35.8 ps in `bist`), on a top with six unrouted clock nets | runs/tile_signoff.rst, runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -133 ps at sign-off (shift) on the first routed tile; re-routed top -16.4 ps at SS and -44.3 ps at FF at sign-off, -40.5 ps and -64.6 ps after the ECO stage on the flow's own extraction (moved clock leaves, open); -78.1 ps at SS and -94.6 ps at FF at sign-off after the second ECO pass, into a register whose clock net is one of the six unrouted; flat timing of the first pass -83.5 ps at SS and -27.4 ps at FF | runs/tile_signoff.rst, runs/top_closure.rst |
 | tile IR drop within its share of 0.4% | 0.29% (VSS) on the workload's 8.975 mW at TT | runs/tile_signoff.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
@@ -44,7 +49,7 @@ below called for no RTL change).
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the routed databases |
 | SLVT at most 28% of cells | tile 0% on the first routed tile; the top's ECO stage leaves the spine at 15.5% (5,780 of 37,226 cells) | `make layout-targets`, runs/top_closure.rst |
 | static IR drop at most 3% at 1.25 x peak power | 1.09 to 1.48% at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 8.975 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.87% (VDD) and 1.82% (VSS) against its 2.5% share, on the first pass's routed top; sign-off's static drop at 1 x: first routed top 1.72%, re-routed top VDD 1.64% and VSS 5.42% at one hold buffer on a rail at a tile halo's edge; with those rails fed, the project's script reads the spine's VSS worst at 1.25 x down from 6.59% to 1.53% on the same database, and sign-off's static drop of the ECO stage's top is VDD 1.64% and VSS 1.49% at 1 x (pass) | `make ir-per-placement`, runs/top_ir.rst, runs/top_closure.rst |
-| BIST passes on all 16 banks | passes in RTL simulation and on the routed top's netlist with its routed tiles | bench run `bist`, `make sim-bist` |
+| BIST passes on all 16 banks | passes in RTL simulation and on the routed top's netlist with its routed tiles (latest: the second ECO pass's netlist, build/top-s5, with the first pass's tile netlist, where the scan shift of all chains and the four-state simulation of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
 
