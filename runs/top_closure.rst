@@ -436,3 +436,9 @@ the spine's mean arrival less the tile's own insertion delay, which is where the
 ``make sim`` on this netlist (``build/gatesim-s5``, first pass's tile netlist): scan shift of the tile and of all 45
 top chains pass, the four-state simulation of the RTL and of the top's netlist pass (the top's netlist now builds,
 with no ``assign`` left), and BIST passes on all 16 banks.
+
+The clocks check of the same run (4,141 s) passed every item, clock-pin slew at TT among them, and failed only on its
+pending row, which nothing failed under any more, so the row is removed as sign-off asks. That pass stands on a
+database in which six of the split's clock nets have no wire and no parasitics: the registers on them (five ring
+output registers and ``gen_port[7].u_stage.payload_wdata[38]``) saw only their pin loads. The slew of those pins is
+read again when the stage has been run with the split inside the incremental route.
