@@ -442,3 +442,18 @@ pending row, which nothing failed under any more, so the row is removed as sign-
 database in which six of the split's clock nets have no wire and no parasitics: the registers on them (five ring
 output registers and ``gen_port[7].u_stage.payload_wdata[38]``) saw only their pin loads. The slew of those pins is
 read again when the stage has been run with the split inside the incremental route.
+
+The routing check (4,918 s) failed on the same six open nets, and the DRC (5,001 s, on the GDS with the first pass's
+tile GDS) found 234 markers in five classes, in the top cell:
+
+.. code-block:: text
+
+   M4.AUX.3     74   'M4 may not bend'                       (335.91, 202.49) and 73 more
+   M4.S.1       74   'Min. vertical spacing between M4'      (341.36, 203.02) and 73 more
+   M4.S.2       66   'Min. horizontal spacing between M4'    (337.18, 203.63) and 65 more
+   V4.S.1-2-3   14   'Min. spacing between V4'               (479.15, 202.02), (343.19, 24.20) and 12 more
+   M5.S.2        6   'Min. vertical spacing between M5'      (479.15, 202.02) and 5 more
+
+The router reported one violation on this database, so these markers come from shapes that the router did not judge
+or judged differently; their cause was not looked into in this pass. Whole-run verdict of this partial run: SIGNOFF
+FAIL, failed routing, parasitics and clocks (its pending row), open drc, lvs, slack and electrical.
