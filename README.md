@@ -19,7 +19,8 @@ own extraction and hold worse than before (-64.6 ps at FF). A second ECO pass (`
 the moved tree and gives clock pins far from their driver buffers of their own. Sign-off of it (build/top-s5) reads
 setup -94.0 ps at SS on 17 endpoints, all DSP inputs into the tiles, 72 slew pins over at SS (290 before the ECO
 stages), clock-pin slew within 60 ps at TT (on those pins that have wires), and an LVS with no short but six opens:
-six of the split's new clock nets got no route guides and no wire.
+six of the split's new clock nets got no route guides and no wire. Its DRC found 234 markers in five M4, V4 and M5
+classes, cause not yet found.
 The stage now splits inside its incremental global route, and has not been run again. The tile's global-route overflow came from the grid's M5
 strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each strap joined to every other rail of
 its net, staggered, the tile's global route has no overflowed edge, and its detailed route, where the old one had
