@@ -216,3 +216,14 @@ stays: a short on M3 between VDD and ``clknet_3_6__leaf_u_req_queue.g_entry[20].
 where an M3 pad of a strap's via stack sits on the VDD rail at y = 13.23 um. The other violations of the late rounds
 lay in the same strap column (x = 77 um) over the queue's packed age-matrix registers (around 77 to 80, 45 to 48 um),
 where tile-s7's last three also were. Rounds took under a minute to 11 minutes each up to round 41.
+
+It was stopped in round 43, again without a database, since the router's default of 64 rounds would have run for
+about five more hours. The stage now stops after 34 rounds and writes its database. A run of it (``build/tile-s9``,
+same global route, 9 threads) was stopped at round 10 to keep within the session, so no routed tile of the closure
+flow exists yet.
+
+A setup repair by sizing only on tile-s8's global-route parasitics (``repair_timing -setup -skip_buffering
+-skip_gate_cloning -repair_tns 20``, one thread, outside the flow) found 110 failing endpoints and printed no iteration
+in 37 minutes, and was stopped. The worst path's data delay alone is 1,073 ps at SS (``u_issue.issue_entry[16]``
+through the entry select into ``u_issue.xbar_req_wdata[41]``, two long-wire buffers of 206 and 114 ps among its
+cells), more than the cycle less uncertainty and setup, so no clock or sizing change of the routed tile closes it.
