@@ -104,6 +104,64 @@ if {[info exists ::env(ECO_RAIL_FEEDS)]} {
   feed_edge_rails 1.0
 }
 
+# drivers on the paths from named inputs
+# The top's DSP budgets count from the spine's mean register arrival, and the
+# top clocks the tile's request clock gate well ahead of that mean, so a path
+# to the gate's enable that meets the tile's own budget can still miss the
+# top's. Each cell on those paths whose output slews over 40 ps takes the next
+# drive strength of its family, until the paths have the slack asked for.
+proc next_drive {master_name} {
+  if {![regexp {^(.+?)x(\d+)f?_ASAP7_75t_(\w+)$} $master_name -> family strength vt]} {
+    return ""
+  }
+  set best ""
+  set best_strength 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$master getName] -> other]
+          && $other > $strength && $other < $best_strength} {
+        set best [$master getName]
+        set best_strength $other
+      }
+    }
+  }
+  return $best
+}
+
+proc size_up_port_paths {ports slack_target slew_limit} {
+  set resized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -from [get_ports $ports] -group_path_count 200 \
+                    -endpoint_path_count 1 -slack_max $slack_target] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
+          continue
+        }
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew_limit} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set larger [next_drive [[$inst getMaster] getName]]
+        if {$larger ne "" && [$inst swapMaster [[ord::get_db] findMaster $larger]]} {
+          utl::info FLW 168 "[$inst getName] resized to $larger"
+          incr changed
+        }
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  utl::info FLW 169 "$resized cells resized on paths from $ports"
+}
+
+if {[info exists ::env(ECO_SIZE_PORTS)]} {
+  size_up_port_paths $::env(ECO_SIZE_PORTS) $::env(ECO_SIZE_SLACK) 40
+}
+
 # clock leaves far from their registers
 # The tree builder can leave a leaf buffer far from the registers that it
 # drives. On the top, the ring clock's leaf buffers sat up to 117 um from
@@ -246,7 +304,6 @@ proc split_far_clock_sinks {distance master_name} {
   }
   utl::info FLW 166 "$added clock buffers added on $split_nets nets for pins over $distance um from their driver"
 }
-
 
 # repair
 # The clock tree's changes, then slew and capacitance, then hold at FF and SS
