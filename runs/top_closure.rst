@@ -457,3 +457,64 @@ tile GDS) found 234 markers in five classes, in the top cell:
 The router reported one violation on this database, so these markers come from shapes that the router did not judge
 or judged differently; their cause was not looked into in this pass. Whole-run verdict of this partial run: SIGNOFF
 FAIL, failed routing, parasitics and clocks (its pending row), open drc, lvs, slack and electrical.
+
+DSP inputs and the tile's request clock gate
+============================================
+
+Before changing the top's clock tree for the DSP inputs, we timed both sides of every tile on the second pass's
+database (``build/top-s5``, the run whose opens are described above) with sign-off's SS extraction, in the flow's
+STA at SS (worst slack in ps; ``req out`` is a tile's request into the spine's arbiters, ``rsp data in`` the
+SRAM data returned into the tile):
+
+.. code-block:: text
+
+   tile    clk pin   dsp in   req out   rsp data in   dsp out   dsp in (hold)
+   u_tile0   390.9    -79.4     20.4       26.3         321.9        49.6
+   u_tile1   445.8    -30.3     86.1       59.6         267.0        15.8
+   u_tile2   418.5    -54.3     57.5       34.3         294.2        41.6
+   u_tile3   374.4    -95.2      4.0       14.0         338.5        54.2
+   u_tile4   415.6    -57.9     11.7        6.1         297.0        39.5
+   u_tile5   421.9    -52.3     27.1       58.7         290.8        34.0
+   u_tile6   407.5    -64.5     10.2       27.9         305.1        43.5
+   u_tile7   410.3    -63.2      1.2       38.2         302.4        38.8
+
+A later tile clock gives the DSP inputs what it takes from the requests into the spine, and on six of the eight tiles
+the two slacks add up to less than zero (u_tile3: -91 ps), so no aim of the tile clock pins closes both. The requests
+run through the spine's arbiters on paths with no slack to give, so the fix is inside the tile.
+
+Every miss is on ``dsp_req_valid``, the only DSP input with a positive setup time in the tile's model (211 ps at SS;
+the data and address pins have -136 ps). In the tile it is ANDed with ``dsp_req_ready`` into the enable of the
+request register's clock gate, and a clock gate takes its clock near the root, 138 ps into the tile against the
+registers' 308 ps. On tile-s9's placement the path is a NAND2, a BUFx2 driving 14 fF, an INVx1 driving 12.9 fF at 168
+ps of slew (114 ps of delay), and the gate's setup of 87 ps at that slew, which meets the tile's own budget by 42.5
+ps. The tile's ECO stage now sizes every cell on the paths from ``dsp_req_valid`` whose output slews over 40 ps, one
+drive strength at a time, until the paths have 150 ps of slack. On the same placement that gave a BUFx3 and an INVx3,
+and the enable's slack went from +42.5 to +164.9 ps, 122 ps more than before. Hold at FF on ``in_valid``, which takes
+the same signal, went from +10.7 to -12.2 ps in the tile, which the stage's hold repair mends on that register's own
+pin. The top's figure follows when the tile's views are written from the new ECO.
+
+Cause of the DRC markers
+========================
+
+The 234 markers of the second pass's DRC in the five M4, V4 and M5 classes all lie in the tile's own layout. The tile
+that ``build/top-s5`` merged (``build/smx_tile``, the first pass) was detail-routed for five rounds only and written
+with 2,511 router violations open (540 on M4, 39 on V4, 24 on M5). We read the shapes at 19 markers in the merged GDS
+with KLayout, and ran the five rules of sign-off's deck, copied into a scratch deck outside the repository, on the tile
+alone and on the whole die:
+
+.. code-block:: text
+
+   class        sign-off   tile alone   whole die   shapes
+   M4.AUX.3          74        116          928     signal M4 wire touching the M4 pad of a strap via stack (a short)
+   M4.S.1            74        100          800     signal M4 wire 6 to 18 nm from such a pad
+   M4.S.2            66         98          784     line ends of two signal nets on one track under 40 nm apart
+   V4.S.1-2-3        14         15          120     two single V4 cuts 24 nm apart
+   M5.S.2             6          6           48     the M5 pads of those V4 pairs
+   total            234        335        2,680
+
+The whole die holds exactly eight times the tile's 335, and no marker comes from a shape of the top cell: no top-level
+shape lies on M3, V3 or V4 inside a tile, and top-level M4 and M5 reach at most 0.11 um into a tile at its pins. Each of
+the tile's 335 markers lies within 30 nm of a violation in the tile's own route report. The markers fall at different
+places in each tile because sign-off checks 297 of the die's 1,485 windows; mapping the tile's markers into the eight
+instances and keeping those in the sampled windows gives exactly the 234. The fix is the tile's full route
+(``build/tile-s9``, 34 rounds) and its GDS merged into the top.
