@@ -104,12 +104,9 @@ if {[info exists ::env(ECO_RAIL_FEEDS)]} {
   feed_edge_rails 1.0
 }
 
-# drivers on the paths from named inputs
-# The top's DSP budgets count from the spine's mean register arrival, and the
-# top clocks the tile's request clock gate well ahead of that mean, so a path
-# to the gate's enable that meets the tile's own budget can still miss the
-# top's. Each cell on those paths whose output slews over 40 ps takes the next
-# drive strength of its family, until the paths have the slack asked for.
+# drivers on failing paths
+# Each cell on a path under the slack asked for whose output slews over 40 ps
+# takes the next drive strength of its family, for up to four rounds.
 proc next_drive {master_name} {
   if {![regexp {^(.+?)x(\d+)f?_ASAP7_75t_(\w+)$} $master_name -> family strength vt]} {
     return ""
@@ -128,11 +125,11 @@ proc next_drive {master_name} {
   return $best
 }
 
-proc size_up_port_paths {ports slack_target slew_limit} {
+proc size_up_paths {label slack_target slew_limit args} {
   set resized 0
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
-    foreach path [find_timing_paths -path_delay max -from [get_ports $ports] -group_path_count 200 \
+    foreach path [find_timing_paths -path_delay max {*}$args -group_path_count 2000 \
                     -endpoint_path_count 1 -slack_max $slack_target] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -145,7 +142,6 @@ proc size_up_port_paths {ports slack_target slew_limit} {
         set inst [sta::sta_to_db_inst $cell]
         set larger [next_drive [[$inst getMaster] getName]]
         if {$larger ne "" && [$inst swapMaster [[ord::get_db] findMaster $larger]]} {
-          utl::info FLW 168 "[$inst getName] resized to $larger"
           incr changed
         }
       }
@@ -155,11 +151,19 @@ proc size_up_port_paths {ports slack_target slew_limit} {
       break
     }
   }
-  utl::info FLW 169 "$resized cells resized on paths from $ports"
+  utl::info FLW 168 "$resized cells resized on $label"
 }
 
+# The top's DSP budgets count from the spine's mean register arrival, and the
+# top clocks the tile's request clock gate well ahead of that mean, so a path
+# to the gate's enable that meets the tile's own budget can still miss the
+# top's. Those paths are sized for a slack of their own.
 if {[info exists ::env(ECO_SIZE_PORTS)]} {
-  size_up_port_paths $::env(ECO_SIZE_PORTS) $::env(ECO_SIZE_SLACK) 40
+  size_up_paths "paths from $::env(ECO_SIZE_PORTS)" $::env(ECO_SIZE_SLACK) 40 -from [get_ports $::env(ECO_SIZE_PORTS)]
+}
+if {[info exists ::env(ECO_SIZE_FAILING)]} {
+  size_up_paths "failing setup paths" 0 40
+  report_stage_timing ${stage}_sized {SS FF} $build/reports
 }
 
 # clock leaves far from their registers
