@@ -399,8 +399,12 @@ if {$::env(ECO_REROUTE) eq "all"} {
 # The router can stop with DRT-1231, a pin with no access point, on a net
 # that the repair did not touch but whose neighbour moved. That net's wires
 # go as well, and the route starts again.
+set route_options [list -output_drc $build/reports/${stage}_drc.rpt -verbose 1]
+if {[info exists ::env(ECO_ROUTE_ROUNDS)]} {
+  lappend route_options -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
+}
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {tee -variable route_log "detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1"} message]} {
+  if {![catch {tee -variable route_log "detailed_route $route_options"} message]} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
