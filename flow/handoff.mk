@@ -60,7 +60,7 @@ $(HANDOFF_TOP)/smx_top.spef: $(TOP_BUILD)/final.odb flow/handoff/extract.tcl
 
 # tile timing models, one session a corner
 $(HANDOFF_TILE)/smx_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef constraints/smx_tile.sdc \
-  flow/handoff/liberty.tcl
+  flow/handoff/liberty.tcl flow/handoff/tile_corner.tcl
 	$(call handoff_session,smx_tile_$*_lib,$@,env HANDOFF_CORNER=$* HANDOFF_DB=$(TILE_BUILD)/final.odb \
 	  HANDOFF_SPEF=$(TILE_BUILD)/final.spef HANDOFF_SDC=constraints/smx_tile.sdc \
 	  HANDOFF_VIEWS_SDC=$(HANDOFF_WORK)/smx_tile_$*_views.sdc HANDOFF_LIB=$@.part SMX_SDC_MODE=views \
@@ -95,7 +95,7 @@ HANDOFF_MODEL_PORTS = env HANDOFF_LIB=$(1) HANDOFF_NETLIST=$(HANDOFF_TILE)/smx_t
   $(HANDOFF_WORK)/model_$(corner)_ports.csv)
 
 $(HANDOFF_WORK)/tile_%_ports.csv: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/handoff/tile_ports.tcl \
-  $(HANDOFF_PORTS)
+  flow/handoff/tile_corner.tcl $(HANDOFF_PORTS)
 	$(call HANDOFF_TILE_PORTS,$*,$@)
 
 $(HANDOFF_WORK)/model_%_ports.csv: $(HANDOFF_TILE)/smx_tile_%.lib $(HANDOFF_TILE)/smx_tile.v \

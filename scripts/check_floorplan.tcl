@@ -29,16 +29,7 @@ set top_signal_layer M5
 set supply_layer M6
 set chain_domains {0 clk 1 clk 2 clk 3 clk 4 ring_clk}
 
-set failures 0
-proc verdict {rule passed figure} {
-  global failures
-  if {$passed} {
-    puts "PASS $rule: $figure"
-  } else {
-    puts "FAIL $rule: $figure"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]

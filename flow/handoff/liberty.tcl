@@ -1,15 +1,6 @@
 # Timing model of the routed tile at one corner
 
-set corner $::env(HANDOFF_CORNER)
-set platform_dir $::env(PLATFORM_DIR)
-source $platform_dir/liberty_suppressions.tcl
-read_db $::env(HANDOFF_DB)
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*]] 0]
-  }
-}
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] tile_corner.tcl]
 
 # constraints
 # The tile's SDC in the views mode, without set_driving_cell and set_load.

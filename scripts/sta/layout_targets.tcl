@@ -10,16 +10,7 @@ if {[info exists ::env(LAYOUT_EDIT)] && $::env(LAYOUT_EDIT) ne ""} {
   source $::env(LAYOUT_EDIT)
 }
 
-set failures 0
-proc verdict {rule passed figure} {
-  global failures
-  if {$passed} {
-    puts "PASS $rule: $figure"
-  } else {
-    puts "FAIL $rule: $figure"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] .. verdict.tcl]
 
 proc overlaps {x1 y1 x2 y2 box} {
   return [expr {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]}]
@@ -100,10 +91,11 @@ foreach net [$block getNets] {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
-        set layers {}
-        foreach box [$shape getViaBoxes] {
-          lappend layers [$box getTechLayer]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
       } else {
         set layers [list [$shape getTechLayer]]
       }

@@ -9,11 +9,15 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+# Any signal net will do. On a fully routed level it loses its own wire first.
 foreach candidate [$block getNets] {
-  if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] eq "NULL"} {
+  if {[$candidate getSigType] eq "SIGNAL"} {
     set net $candidate
     break
   }
+}
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
 }
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
