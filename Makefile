@@ -8,20 +8,28 @@ export TMPDIR := /tmp
 THREADS ?= 6
 SIM_JOBS ?= 12
 
-.PHONY: all ci function early signoff pictures clean
+.PHONY: all ci ci-parts function early early-tile early-top signoff pictures clean
 all: ci
 
 # Continuous integration: the function checks, the tile through placement with the
 # flow's gate, its floorplan check and bad cases, and the early sign-off of both levels.
-ci: function tile-ci early
+# The three chains share no file, so they run side by side.
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-parts
+
+ci-parts: function tile-ci early-tile early-top
 
 # function checks of the RTL and the bench, with coverage
 function:
 	signoff run signoff/smx_top.toml --only lock,design,bench,mutants,coverage -j $(SIM_JOBS) --out build/ci/top_function
 
 # constraints and taps of both levels before routing
-early: tile-place top-synth
+early: early-tile early-top
+
+early-tile: tile-place
 	signoff run signoff/smx_tile.toml --early build/smx_tile/6_place.odb -j $(THREADS) --out build/ci/tile_early
+
+early-top: top-synth
 	signoff run signoff/smx_top.toml --early build/smx_top/synth.v -j $(THREADS) --out build/ci/top_early
 
 # Both levels from a clean checkout to GDS, sign-off of each, then the checks of the project's own on the routed

@@ -66,7 +66,7 @@ KLayout, and Debian's `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the RTL and the bench (lock, design, bench, mutants, coverage), the tile through placement with the flow's gate, its floorplan check and bad cases, and `signoff run --early` on both levels |
+| `make ci` | the test command, three chains side by side: function checks of the RTL and the bench (lock, design, bench, mutants, coverage), the tile through placement with the flow's gate, its floorplan check and bad cases, and `signoff run --early` on both levels |
 | `make function` | `signoff run signoff/smx_top.toml --only lock,design,bench,mutants,coverage` (the top's bench covers every module of the tile too) |
 | `make tile-place`, `make tile-ci` | the tile from RTL through detailed placement, and its checks |
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
