@@ -356,6 +356,32 @@ dict for {name record} $after {
     }
   }
 }
+
+# nets of the input route's own violations
+# With its wire held, a net that the route left in violation keeps it, so it
+# is routed again as well.
+if {[info exists ::env(ECO_ROUTE_REPORT)]} {
+  if {![file exists $::env(ECO_ROUTE_REPORT)]} {
+    utl::error FLW 170 "$::env(ECO_ROUTE_REPORT): no report of the input route"
+  }
+  set report [open $::env(ECO_ROUTE_REPORT)]
+  set violating 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        set name [string map {\\ ""} $name]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $name 1
+          incr violating
+        }
+      }
+    }
+  }
+  close $report
+  utl::info FLW 171 "$violating nets in the input route's violations routed again"
+}
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
