@@ -18,12 +18,13 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --lef-files "$platform/lef/asap7_tech_1x_201209.lef" \
     "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
     "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+    "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
   --reference-dir "$folder"
 
 klayout -zz \
   -rd design_name="$design" \
   -rd in_def="$def" \
-  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
+  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
   -rd seal_file= \
   -rd out_file="$gds" \
   -rd tech_file="$lyt" \

@@ -6,6 +6,12 @@ source $::env(FLOW_COMMON)/timing_summary.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 read_db $::env(ECO_INPUT)
 name_scan_port_nets
+
+# A level synthesized without SLVT has no SLVT library in its database, so
+# it has nothing to swap to. Its LEF is read in here.
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set ::clock_tree_built 1
 read_constraints $::env(ECO_SDC)
 set_dont_use $dont_use
