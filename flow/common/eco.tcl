@@ -371,7 +371,7 @@ if {[info exists ::env(ECO_ROUTE_REPORT)]} {
     utl::error FLW 170 "$::env(ECO_ROUTE_REPORT): no report of the input route"
   }
   set report [open $::env(ECO_ROUTE_REPORT)]
-  set violating 0
+  set violating [dict create]
   while {[gets $report line] >= 0} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -379,13 +379,13 @@ if {[info exists ::env(ECO_ROUTE_REPORT)]} {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial]} {
           dict set touched $name 1
-          incr violating
+          dict set violating $name 1
         }
       }
     }
   }
   close $report
-  utl::info FLW 171 "$violating nets in the input route's violations routed again"
+  utl::info FLW 171 "[dict size $violating] nets in the input route's violations routed again"
 }
 
 set destroyed 0
