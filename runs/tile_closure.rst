@@ -227,3 +227,27 @@ A setup repair by sizing only on tile-s8's global-route parasitics (``repair_tim
 in 37 minutes, and was stopped. The worst path's data delay alone is 1,073 ps at SS (``u_issue.issue_entry[16]``
 through the entry select into ``u_issue.xbar_req_wdata[41]``, two long-wire buffers of 206 and 114 ps among its
 cells), more than the cycle less uncertainty and setup, so no clock or sizing change of the routed tile closes it.
+
+ECO stage for the routed tile
+=============================
+
+The tile's ECO stage had never run on a routed tile. Before running it on tile-s9 we tried its setup steps on the
+first pass's routed tile (``build/smx_tile/final.odb`` with the flow's extraction, STA at SS, outside the flow):
+
+.. code-block:: text
+
+   step                                              cells changed   setup WNS    TNS
+   none                                                        -       -255.9   -19,970
+   SLVT swap of failing paths, as the stage had it             0       -255.9   -19,970
+   the same with the SLVT library read in                  2,980        -98.7    -4,219
+   larger drivers only (slew over 40 ps)                      734       -193.7   -13,646
+
+The swap found nothing to swap to, because the first pass's tile database holds only the LVT and RVT libraries: its
+floorplan stage predates the SLVT LEF in the flow's kit, so the ``*_SL`` masters were missing. The databases of the
+closure flow have the library (tile-s9's global route: 208 SLVT cells of 27,794, 0.7%, from the tree stage's repair).
+The stage now reads the SLVT LEF where a database lacks it, and the GDS stream takes the SLVT cells' LEF and GDS,
+which it had left out. A new sizing step gives each cell on a failing path whose output slews over 40 ps the next
+drive strength of its family (four rounds at most), after the swaps. The same step, with a target of 150 ps, sizes
+the paths from ``dsp_req_valid`` (see the top's record of the DSP inputs). The stage also routes again the nets of the
+input route's own remaining violations: with their wires held, the incremental route could not have mended the last
+M3 short to VDD. On the first pass's report that is 1,290 nets in 2,511 violations; a missing report stops the stage.
