@@ -228,6 +228,21 @@ in 37 minutes, and was stopped. The worst path's data delay alone is 1,073 ps at
 through the entry select into ``u_issue.xbar_req_wdata[41]``, two long-wire buffers of 206 and 114 ps among its
 cells), more than the cycle less uncertainty and setup, so no clock or sizing change of the routed tile closes it.
 
+Capped route
+============
+
+``make tile-route TILE_BUILD=build/tile-s9 TILE_THREADS=8`` (tile-s8's global route, the stage's 34-round cap, beside
+the top's second ECO pass) repeated tile-s8's route round for round and wrote the tile's first routed database of the
+closure flow after 3 h 0 min (peak 16.4 GB):
+
+.. code-block:: text
+
+   round        0      1      2     3     4     5     6    7    8    9   10   11   12  ...  22  27  29  32 ... 34
+   violations 38632 17838 17241  6070  3051  2112  1649 1261 1053  789  424  257  227  ...   8   3   2   1 ...  1
+
+The one violation left is tile-s8's: the M3 short between VDD and ``clknet_3_6__leaf_u_req_queue.g_entry[20].entry_clk``
+at (77.13, 13.21) um. The antenna check after the route found no net and no pin in violation.
+
 ECO stage for the routed tile
 =============================
 
