@@ -365,7 +365,8 @@ dict for {name record} $after {
 
 # nets of the input route's own violations
 # With its wire held, a net that the route left in violation keeps it, so it
-# is routed again as well.
+# is routed again as well. The report writes names as the database holds
+# them, brackets escaped.
 if {[info exists ::env(ECO_ROUTE_REPORT)]} {
   if {![file exists $::env(ECO_ROUTE_REPORT)]} {
     utl::error FLW 170 "$::env(ECO_ROUTE_REPORT): no report of the input route"
@@ -375,7 +376,6 @@ if {[info exists ::env(ECO_ROUTE_REPORT)]} {
   while {[gets $report line] >= 0} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-        set name [string map {\\ ""} $name]
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial]} {
           dict set touched $name 1
