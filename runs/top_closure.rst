@@ -518,3 +518,31 @@ the tile's 335 markers lies within 30 nm of a violation in the tile's own route 
 places in each tile because sign-off checks 297 of the die's 1,485 windows; mapping the tile's markers into the eight
 instances and keeping those in the sampled windows gives exactly the 234. The fix is the tile's full route
 (``build/tile-s9``, 34 rounds) and its GDS merged into the top.
+
+Second ECO pass again
+=====================
+
+``make top-eco2`` on ``build/top-s5`` (first pass's tile views, 6 threads) with the split inside the incremental
+global route, and with the new sizing step after the SLVT swaps:
+
+.. code-block:: text
+
+   step                         setup WNS (SS)   TNS      hold WNS (SS / FF)
+   before (extracted routing)        -96.5      -886.3      -40.5 / -64.6
+   110 cells to SLVT                 -96.5      -602.8      -40.5 / -64.6
+   29 cells sized up                 -96.7      -496.5      -40.5 / -64.6
+
+The worst figure is the DSP input into ``u_tile3``, which no top-level change mends; the sized cells are on the BIST
+paths into ``u_bank1`` (an SDFHx1 at 121 ps and an AO21x1 at 148 ps of output slew among them). The split gave 16
+buffers on 13 nets again, the repair touched 2,691 nets, and the whole reroute went from 19,355 violations to one in
+25 rounds and held it to the end (51 rounds, 2 h 31 min, peak 26.6 GB). The one left is again M2 spacing of
+``clk_regs`` against the keep-out's obstruction at (232.66, 135.38) um.
+
+The stage's own closing report, on global-route estimates after the route, shows hold at -222 ps (SS) and -199 ps
+(FF); its log warns that the clock nets had no estimated parasitics (EST-0027), the first pass of this stage printed
+the same figures, and its sign-off read -78 ps, so that report is not a measure of the routed top.
+
+The run ended with a Tcl error after it had written its database: the flow's scripts were edited while the stage ran,
+and OpenROAD reads its script as it goes, so after ``write_db`` it read on into the new file's bytes. The commands up
+to ``write_db`` came from the version at commit 17f1c9d. The database was taken as written, and the final stage and
+GDS were made from it with ``make top-gds ... -o top-eco2``.
