@@ -40,7 +40,7 @@ report_stage_timing ${stage}_before {SS FF} $build/reports
 # extracted parasitics crashed when it buffered (signal 11 after RSZ-0075)
 # and had not ended its first pass of sizing after 25 minutes. The swaps
 # stop where SLVT would pass 25% of the cells, under the 28% allowed.
-proc swap_failing_paths {share_limit} {
+proc swap_failing_paths {share_limit slack_target args} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
@@ -55,7 +55,8 @@ proc swap_failing_paths {share_limit} {
   set swapped 0
   for {set round 0} {$round < 20} {incr round} {
     set changed 0
-    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach end [find_timing_paths -path_delay max {*}$args -group_path_count 5000 -endpoint_path_count 1 \
+                   -slack_max $slack_target] {
       foreach point [get_property $end points] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
         if {$inst eq "NULL" || $slvt >= $share_limit * $cells} {
@@ -81,8 +82,22 @@ proc swap_failing_paths {share_limit} {
 }
 
 if {$::env(ECO_SETUP_SLVT)} {
-  swap_failing_paths 0.25
+  swap_failing_paths 0.25 0
   report_stage_timing ${stage}_swapped {SS FF} $build/reports
+}
+
+# swaps alone
+# Without a reroute the stage stops here, since a swap moves no pin. On the
+# dense tile, routing only the touched nets again stalled at 20,551
+# violations against the wires that it held. The paths from the named
+# inputs then take SLVT as well, in place of larger drivers.
+if {$::env(ECO_REROUTE) eq "none"} {
+  if {[info exists ::env(ECO_SIZE_PORTS)]} {
+    swap_failing_paths 0.25 $::env(ECO_SIZE_SLACK) -from [get_ports $::env(ECO_SIZE_PORTS)]
+    report_stage_timing ${stage}_ports {SS FF} $build/reports
+  }
+  write_db $::env(ECO_OUTPUT)
+  exit
 }
 
 # cells and connections before the repair

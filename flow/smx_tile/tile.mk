@@ -105,17 +105,15 @@ tile-route: tile-groute
 	  flow/smx_tile/detail_route.tcl $(TILE_KIT) -- \
 	  $(TILE_OPENROAD) -log $(TILE_BUILD)/8_route.log flow/smx_tile/detail_route.tcl
 
-# Hold and setup repaired on the extracted routing, and the touched nets
-# routed again. Failing setup paths get SLVT swaps, then larger drivers. The
-# top missed setup by up to 95 ps on dsp_req_valid, so its paths in the tile
-# are sized for 150 ps of slack. The nets of the route's own last violations
-# are routed again with the touched ones, and the route stops where the
-# tile's own does.
+# Setup repaired on the extracted routing by SLVT swaps alone, which move no
+# pin, so no net is routed again. Repair with new or larger cells and a
+# reroute of the touched nets stalled at 20,551 violations (tile-s9). The top
+# missed setup by up to 95 ps on dsp_req_valid, so its paths in the tile take
+# SLVT up to 150 ps of slack.
 TILE_ECO = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BUILD)/8_route.odb \
-  ECO_ROUTE_REPORT=$(TILE_BUILD)/reports/8_route_drc.rpt \
   ECO_OUTPUT=$(TILE_BUILD)/8_eco.odb ECO_SDC=$(TILE_SDC) ECO_BUILD=$(TILE_BUILD) ECO_STAGE=8_eco \
-  ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=10 ECO_SETUP_SLVT=1 ECO_SIZE_FAILING=1 \
-  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_REROUTE=touched ECO_ROUTE_ROUNDS=34
+  ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=10 ECO_SETUP_SLVT=1 \
+  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_REROUTE=none
 
 .PHONY: tile-eco
 tile-eco: tile-route
