@@ -266,3 +266,28 @@ drive strength of its family (four rounds at most), after the swaps. The same st
 the paths from ``dsp_req_valid`` (see the top's record of the DSP inputs). The stage also routes again the nets of the
 input route's own remaining violations: with their wires held, the incremental route could not have mended the last
 M3 short to VDD. On the first pass's report that is 1,290 nets in 2,511 violations; a missing report stops the stage.
+
+The first run of the stage on tile-s9 (8 threads; hold repair, larger drivers and a reroute of the touched nets) did
+this on the extracted routing:
+
+.. code-block:: text
+
+   step                                 setup WNS (SS)    TNS       hold WNS (SS / FF)
+   before                                   -301.5      -24,795      -35.6 / -34.6
+   2,118 cells to SLVT (2,326 in all)       -154.3       -8,837      -35.6 / -34.6
+   390 cells sized up                       -146.1       -7,829      -35.6 / -34.6
+
+Slew repair then added 11 buffers, hold repair 254 buffers, and the stage routed the 1,689 touched nets again, with
+the other wires held. The route came down from 24,148 violations to 20,551 by round 3 and held that number to the
+34-round cap: 8,943 shorts, 7,387 end-of-line keep-outs, 2,621 cut and end-of-line spacings and 1,242 metal
+spacings, between nets on M2 to M5 (M2 6,343, M3 5,180, M4 5,957, M5 1,393). New and larger cells were legalised into
+the free sites, where other nets' held wires pass over their pins, and those wires could not be moved. On the top
+the same kind of route stalled at 320 and a whole reroute took it to one violation, but a whole reroute of the tile
+takes about three hours. The database was set aside (``build/tile-s9/eco_touched``).
+
+The stage now keeps to what moves no pin: SLVT swaps on the failing paths and on the paths from ``dsp_req_valid`` up
+to 150 ps of slack, and no net is routed again. Hold is then left at the route's figure, and the last M3 short stays.
+Run so, the stage swapped the same 2,118 cells (setup -154.3 ps, TNS -8,837 ps at SS) and none more on the paths from
+``dsp_req_valid``: their cells were already SLVT, and the gate's enable is still driven by an INVx1 at 170 ps of slew
+(+28.2 ps against the tile's own budget). That path needs a larger inverter, so its fix belongs in the repair before
+the route.
