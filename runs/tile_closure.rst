@@ -291,3 +291,31 @@ Run so, the stage swapped the same 2,118 cells (setup -154.3 ps, TNS -8,837 ps a
 ``dsp_req_valid``: their cells were already SLVT, and the gate's enable is still driven by an INVx1 at 170 ps of slew
 (+28.2 ps against the tile's own budget). That path needs a larger inverter, so its fix belongs in the repair before
 the route.
+
+Sign-off of the swapped tile
+============================
+
+``make tile-gds tile-views TILE_BUILD=build/tile-s9`` on the swaps-only ECO database, then ``signoff run
+signoff/smx_tile.toml -D build=build/tile-s9 --only parasitics,slack,clocks,electrical,routing,antenna,drc,lvs -j 4
+--out build/signoff-tile-s9``:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  clocks       24 of 24 items passed
+   FAIL  drc          3 of 4 items passed        (only its pending row: no marker beyond a stock block's classes,
+                                                 on 36 of the die's 91 windows)
+   OPEN  routing      3 of 5 items passed        1 short: VDD to clknet_3_6__leaf_u_req_queue.g_entry[20].entry_clk, M3
+   OPEN  lvs          6 of 7 items passed        the same short
+   OPEN  slack        34 of 45 items passed
+           setup/func/SS: -154.3 ps, u_issue.issue_entry[16] to u_issue.issue_tag[1]; 88 of 12,047 endpoints, 8.837 ns in all
+           hold/func/SS:  -40.3 ps, xbar_rsp_data[45] to u_rob.return_data[45]; 55 endpoints (FF: -39.0 ps, 100)
+   OPEN  electrical   1 of 19 items passed
+           slew/func/SS: 184 pins over, worst place3550/A 464 ps (TT 89, FF 104); capacitance 1 pin, 24.0 fF of 23.0
+
+Against the first routed tile's sign-off, setup went from -255.9 to -154.3 ps, the LVS shorts from 233 to one, the
+slew misses at SS from 301 to 184, and the DRC check has no marker left in a class beyond a stock block's. Hold is
+the route's own, since the stage no longer repairs it. The worst setup path now runs through a 256 ps wire between
+``place3551`` and ``place3549`` (51.6 fF), the net that carries the issue register's entry select across the queue,
+and the same wire gives the worst slew. Splitting such wires, and a larger inverter on ``dsp_req_valid``, have to
+come before the route, since a placement change after it stalls the router.
