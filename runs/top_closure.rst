@@ -546,3 +546,35 @@ The run ended with a Tcl error after it had written its database: the flow's scr
 and OpenROAD reads its script as it goes, so after ``write_db`` it read on into the new file's bytes. The commands up
 to ``write_db`` came from the version at commit 17f1c9d. The database was taken as written, and the final stage and
 GDS were made from it with ``make top-gds ... -o top-eco2``.
+
+Sign-off of the second pass, run again, on both tiles
+=====================================================
+
+``make top-gds`` on the new ``8_eco2.odb``, then two sign-off runs of the same top: ``build/signoff-s5b`` on the first
+pass's tile views and GDS (``--only parasitics,slack,clocks,electrical,routing,antenna,lvs``), and
+``build/signoff-s6`` (``build/top-s6``, the same top with its GDS merged with tile-s9's) on tile-s9's views and GDS
+(``--only parasitics,slack,electrical,drc,lvs``):
+
+.. code-block:: text
+
+                            first pass's tile (s5b)          tile-s9 (s6)
+   lvs                      every item passes                every item passes
+   parasitics               every item passes                every item passes
+   clocks                   every item passes                not run
+   setup func SS            -95.2 ps, 11 endpoints           -53.7 ps, 31 endpoints, 451 ps in all
+   setup bist SS            -11.1 ps, 3 endpoints            -24.2 ps, 24 endpoints
+   hold func SS / FF        -78.2 / -94.6 ps                 -78.2 / -94.6 ps (42 and 51 endpoints)
+   slew SS / TT / FF        89 / 58 / 58 pins                90 / 58 / 58 pins, worst 431 ps
+
+The six opens are gone with the split inside the incremental route: LVS and parasitics pass every item in both runs
+and ask for their pending rows to go, which are removed. The worst setup is still ``dsp_req_valid`` into ``u_tile3``;
+tile-s9's model, whose request gate path took SLVT, brings it from -95.2 to -53.7 ps. Its other misses are the
+tiles' requests into the arbiters (``u_tile6/xbar_req_addr[3]`` into ``u_arb6.pointer[1]`` at -24.2 ps in ``bist``):
+tile-s9's clock-to-output at SS is slower than the first pass's model. The BIST paths into ``u_bank1`` that missed by
+35.8 ps now meet.
+
+The worst hold path is a scan link inside the ring node, ``u_ring_node.out_data[7]`` to ``out_data[5]`` (-94.6 ps at
+FF), and it is not an open net any more: ``out_data[5]`` is clocked through ``clksplit_7``, which the split placed
+near its registers and fed over a long unbuffered wire from its leaf buffer, so its input slews at 430 ps and it
+delays the capture clock by 134 ps at FF. The hold repair had run with that wire as a global-route estimate. The
+split needs a buffer on the wire ahead of the new buffer, or the buffer at the wire's middle.
