@@ -10,26 +10,20 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 ![smx_top after routing, with its signal wires](runs/smx_top_route.png)
 
 The design is not signed off. Both levels went through a first full pass to GDS and a `signoff run` each, and the
-closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The top
-was placed again with a 170 um spine core and its bank groups in the spine's empty ends, got bank clock taps measured
-per candidate, and detail-routed with no router violation left, on the first pass's tile views (setup -173.5 ps at
-sign-off). Its ECO stage (`make top-eco`) swaps failing setup paths to SLVT, repairs hold and slew on the extracted
-routing and now routes the whole top again, which ended at one router violation with setup at -96.5 ps on the flow's
-own extraction and hold worse than before (-64.6 ps at FF). A second ECO pass (`make top-eco2`) repairs hold again on
-the moved tree and gives clock pins far from their driver buffers of their own. Sign-off of it (build/top-s5) reads
-setup -94.0 ps at SS on 17 endpoints, all DSP inputs into the tiles, 72 slew pins over at SS (290 before the ECO
-stages), clock-pin slew within 60 ps at TT (on those pins that have wires), and an LVS with no short but six opens:
-six of the split's new clock nets got no route guides and no wire. Its DRC found 234 markers in five M4, V4 and M5
-classes, cause not yet found.
-The stage now splits inside its incremental global route, and has not been run again. The tile's global-route overflow came from the grid's M5
-strap via stacks, whose M4 pads held 417 of the 459 overflowed gcells. With each strap joined to every other rail of
-its net, staggered, the tile's global route has no overflowed edge, and its detailed route, where the old one had
-stalled at 409 violations, came down to one violation by round 32 and held it to round 43, when it was stopped without
-a database; the stage now stops after 34 rounds. The top still sits on the first pass's tile, and the tile's setup at
-global route (-204.7 ps) is far from closed. The top's VSS drop of 5.42% came from the rails at the tile halos' edges, which no strap
-crossed. The grid stage now feeds them, and sign-off's IR check passes on the ECO stage's top (VSS 1.49%). The
-project's IR script had counted cell power twice, and corrected it reads every tile placement at 1.09 to 1.48% and the
-spine at 1.87% at 1.25 x peak. Every miss stands in signoff/pending with its figure. The specification is
+closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The
+tile now routes from a global route with no overflowed edge to one router violation in its 34 rounds (an M3 short
+between VDD and a queue entry's clock leaf at a strap's via stack), and its ECO stage swaps failing paths to SLVT,
+which the first pass's database could not do for want of the SLVT library. Sign-off of that tile (build/tile-s9)
+reads setup -154.3 ps at SS (was -255.9 ps), hold -40.3 ps, one LVS short (was 233), 184 slew pins at SS, and a DRC
+with no marker beyond a stock block's. Repair with new or larger cells after the route stalled the router at 20,551
+violations, so the tile's remaining setup (a 256 ps wire that carries the issue register's entry select across the
+queue) and hold have to be closed before its route. The top's second ECO pass, run again with its clock split inside
+the incremental route, has no open net left: on tile-s9's views (build/top-s6) LVS and parasitics pass every item,
+setup reads -53.7 ps at SS (the DSP request valid into the tiles' request clock gate), hold -94.6 ps at FF (a scan
+link in the ring node behind a clock split fed by a long wire) and 90 slew pins at SS. The 234 DRC markers of the
+earlier top run were all the first pass's five-round tile route, eight times over. The final netlists of both
+(build/top-s6 with tile-s9) pass the scan shift through every chain, the four-state simulations and BIST on all 16
+banks. Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the placed tile is at the specification's 58%, and
@@ -40,8 +34,8 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -255.9 ps at sign-off on the first routed tile, -204.7 ps at global route on the thinned grid (tile-s8); re-routed top -173.5 ps at sign-off before its ECO stage (BIST and payload into the outer banks), -96.5 ps after the ECO stage on the flow's own extraction (not sign-off); -94.0 ps at sign-off after the second ECO pass (17 DSP input endpoints; -35.8 ps in `bist`), on a top with six unrouted clock nets | runs/tile_signoff.rst, runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -133 ps at sign-off (shift) on the first routed tile; re-routed top -16.4 ps at SS and -44.3 ps at FF at sign-off, -40.5 ps and -64.6 ps after the ECO stage on the flow's own extraction (moved clock leaves, open); -78.1 ps at SS and -94.6 ps at FF at sign-off after the second ECO pass, into a register whose clock net is one of the six unrouted; flat timing of the first pass -83.5 ps at SS and -27.4 ps at FF | runs/tile_signoff.rst, runs/top_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -154.3 ps at sign-off after its SLVT swaps (build/tile-s9; first routed tile -255.9 ps); top -53.7 ps at sign-off on tile-s9's views after the second ECO pass run again (build/top-s6, DSP request valid into the tiles; -24.2 ps in `bist`), -95.2 ps on the first pass's tile views | runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -40.3 ps at SS and -39.0 ps at FF at sign-off (build/tile-s9, not repaired after the route); top -78.2 ps at SS and -94.6 ps at FF at sign-off (build/top-s6), a scan link in the ring node behind a clock split; flat timing of the first pass -83.5 ps at SS and -27.4 ps at FF | runs/tile_closure.rst, runs/top_closure.rst |
 | tile IR drop within its share of 0.4% | 0.29% (VSS) on the workload's 8.975 mW at TT | runs/tile_signoff.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
@@ -49,9 +43,9 @@ below called for no RTL change).
 | about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the routed databases |
-| SLVT at most 28% of cells | tile 0% on the first routed tile; the top's ECO stage leaves the spine at 15.5% (5,780 of 37,226 cells) | `make layout-targets`, runs/top_closure.rst |
+| SLVT at most 28% of cells | tile 8.4% (2,326 of 27,794 cells) after the ECO stage's swaps (build/tile-s9); the spine 15.3% (5,888 of 38,530 cells) on the second ECO pass's final database (build/top-s5, `make layout-targets`'s script) | `make layout-targets`, runs/tile_closure.rst, runs/top_closure.rst |
 | static IR drop at most 3% at 1.25 x peak power | 1.09 to 1.48% at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 8.975 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.87% (VDD) and 1.82% (VSS) against its 2.5% share, on the first pass's routed top; sign-off's static drop at 1 x: first routed top 1.72%, re-routed top VDD 1.64% and VSS 5.42% at one hold buffer on a rail at a tile halo's edge; with those rails fed, the project's script reads the spine's VSS worst at 1.25 x down from 6.59% to 1.53% on the same database, and sign-off's static drop of the ECO stage's top is VDD 1.64% and VSS 1.49% at 1 x (pass) | `make ir-per-placement`, runs/top_ir.rst, runs/top_closure.rst |
-| BIST passes on all 16 banks | passes in RTL simulation and on the routed top's netlist with its routed tiles (latest: the second ECO pass's netlist, build/top-s5, with the first pass's tile netlist, where the scan shift of all chains and the four-state simulation of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
+| BIST passes on all 16 banks | passes in RTL simulation and on the routed netlists (latest: build/top-s6 with tile-s9's netlist, where the scan shift of the tile and of every top chain and the four-state simulations of the RTL and of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
 
@@ -72,7 +66,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco`, `make top-eco` | hold, slew and SLVT setup repair on a level's extracted routing, and the touched nets routed again |
+| `make tile-eco`, `make top-eco`, `make top-eco2` | setup repair on a level's extracted routing: on the tile SLVT swaps alone, which move no wire; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves and splits, and the whole top routed again |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
