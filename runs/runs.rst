@@ -300,6 +300,56 @@ before the clock tree.
      - 1 (router, M2 spacing, clk_regs at the keep-out)
      - LVS 6 opens (split clock nets left without guides), no short; 72 slew pins at SS
      - top_closure.rst
+   * - tile-s9: capped detailed route of tile-s8's global route
+     - smx_tile
+     - detailed route, 34 rounds (3 h 0 min)
+     - -204.7 (global route, before)
+     - -15,668 (global route)
+     - -33.1 (SS), -26.4 (FF) at global route
+     - 0
+     - 1 (router: M3 short VDD to a queue entry's clock leaf at a strap via stack)
+     - 27,794 cells; no antenna violation
+     - tile_closure.rst
+   * - tile-s9: ECO stage with sizing, hold repair and touched reroute
+     - smx_tile
+     - ECO stage, route stalled from round 3 to its 34-round cap
+     - -146.1 (extraction, after 2,118 swaps and 390 sized cells; -301.5 before)
+     - -7,829
+     - -35.6 (SS), -34.6 (FF) before 254 hold buffers
+     - not run
+     - 20,551 (router, net-to-net on M2 to M5 against held wires)
+     - database set aside
+     - tile_closure.rst
+   * - tile-s9: ECO stage by SLVT swaps alone, sign-off
+     - smx_tile
+     - ECO, final, GDS, views; sign-off (parasitics, slack, clocks, electrical, routing, drc, lvs)
+     - -154.3
+     - -8,837
+     - -40.3 (SS), -39.0 (FF)
+     - 0
+     - 1 short (routing, LVS); DRC no marker beyond a stock block's
+     - 2,326 of 27,794 cells SLVT; 184 slew pins at SS
+     - tile_closure.rst
+   * - top-s5: second ECO pass run again (split inside the incremental route, sizing), sign-off s5b
+     - smx_top
+     - ECO stage to GDS; sign-off on the first pass's tile (parasitics, slack, clocks, electrical, routing, lvs)
+     - -95.2 (func), -11.1 (bist)
+     - -515
+     - -78.2 (SS), -94.6 (FF)
+     - not run
+     - 1 (router, clk_regs spacing at the keep-out)
+     - LVS, parasitics and clocks pass; 89 slew pins at SS
+     - top_closure.rst
+   * - top-s6: the same top on tile-s9's views and GDS, sign-off s6
+     - smx_top
+     - sign-off (parasitics, slack, electrical, drc, lvs)
+     - -53.7 (func), -24.2 (bist)
+     - -451
+     - -78.2 (SS), -94.6 (FF)
+     - not run
+     - see top_closure.rst
+     - LVS and parasitics pass; 90 slew pins at SS
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
