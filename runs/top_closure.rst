@@ -578,3 +578,23 @@ FF), and it is not an open net any more: ``out_data[5]`` is clocked through ``cl
 near its registers and fed over a long unbuffered wire from its leaf buffer, so its input slews at 430 ps and it
 delays the capture clock by 134 ps at FF. The hold repair had run with that wire as a global-route estimate. The
 split needs a buffer on the wire ahead of the new buffer, or the buffer at the wire's middle.
+
+Flat timing on the closure databases
+====================================
+
+``make flat-timing STA_BUILD=build/sta-s6 STA_TILE_RUN=build/signoff-tile-s9 STA_TOP_RUN=build/signoff-s6`` (the
+top's and the tile's netlists and sign-off parasitics, one session per mode and corner):
+
+.. code-block:: text
+
+   mode   corner setup_wns  setup_tns  hold_wns  hold_tns across_su across_ho tile_hold     alone
+   func   SS        -152.2   -68245.2     -78.2   -2768.6     -29.4     -63.4     -24.2      -3.8
+   func   FF         183.0        0.0     -94.6   -6930.7     213.8     -49.8     -25.9     -15.7
+   shift  SS         550.7        0.0    -111.8   -2880.4     550.7     -63.4     -24.2      -3.8
+   shift  FF         696.0        0.0    -105.2   -7071.1     696.0     -49.8     -25.9     -15.7
+   bist   SS        -152.2   -68216.4     -78.2   -1349.7     -29.4     -63.4     -24.2      -3.8
+   bist   FF         183.0        0.0     -94.6   -2792.5     213.8     -47.6     -25.9     -15.7
+
+Setup is the tiles' own miss inside each of the eight tiles (-154.3 ps alone). Through a tile pin, setup is -29.4 ps
+and hold -63.4 ps flat, against -53.7 ps and -78.2 ps on the tile's model at sign-off. The check fails in every mode
+and stays in signoff/pending.
