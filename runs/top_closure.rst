@@ -598,3 +598,7 @@ top's and the tile's netlists and sign-off parasitics, one session per mode and 
 Setup is the tiles' own miss inside each of the eight tiles (-154.3 ps alone). Through a tile pin, setup is -29.4 ps
 and hold -63.4 ps flat, against -53.7 ps and -78.2 ps on the tile's model at sign-off. The check fails in every mode
 and stays in signoff/pending.
+
+The DRC of ``build/signoff-s6`` (the top's GDS merged with tile-s9's, 297 of the die's 1,485 windows, 4,010 s) found
+no marker in a class beyond a stock block's and failed only on its pending row, which is removed: with the tile's
+full route the five M4, V4 and M5 classes are gone from the top as well.
