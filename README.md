@@ -21,7 +21,8 @@ queue) and hold have to be closed before its route. The top's second ECO pass, r
 the incremental route, has no open net left: on tile-s9's views (build/top-s6) LVS and parasitics pass every item,
 setup reads -53.7 ps at SS (the DSP request valid into the tiles' request clock gate), hold -94.6 ps at FF (a scan
 link in the ring node behind a clock split fed by a long wire) and 90 slew pins at SS. The 234 DRC markers of the
-earlier top run were all the first pass's five-round tile route, eight times over. The final netlists of both
+earlier top run were all the first pass's five-round tile route, eight times over, and with tile-s9's GDS merged
+the top's DRC has no marker beyond a stock block's. The final netlists of both
 (build/top-s6 with tile-s9) pass the scan shift through every chain, the four-state simulations and BIST on all 16
 banks. Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
