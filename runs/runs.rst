@@ -332,7 +332,7 @@ before the clock tree.
      - tile_closure.rst
    * - top-s5: second ECO pass run again (split inside the incremental route, sizing), sign-off s5b
      - smx_top
-     - ECO stage to GDS; sign-off on the first pass's tile (parasitics, slack, clocks, electrical, routing, lvs)
+     - ECO stage to GDS; sign-off on the first pass's tile (parasitics, slack, clocks, electrical, lvs; routing killed for memory)
      - -95.2 (func), -11.1 (bist)
      - -515
      - -78.2 (SS), -94.6 (FF)

@@ -567,7 +567,9 @@ pass's tile views and GDS (``--only parasitics,slack,clocks,electrical,routing,a
    slew SS / TT / FF        89 / 58 / 58 pins                90 / 58 / 58 pins, worst 431 ps
 
 The six opens are gone with the split inside the incremental route: LVS and parasitics pass every item in both runs
-and ask for their pending rows to go, which are removed. The worst setup is still ``dsp_req_valid`` into ``u_tile3``;
+and ask for their pending rows to go, which are removed. The routing check of s5b did not finish: the kernel killed
+that run for memory after its clocks check (4,107 s), while the s6 run, the tile's sign-off and a gate-level
+simulation ran beside it, and it was not run again in this pass. The worst setup is still ``dsp_req_valid`` into ``u_tile3``;
 tile-s9's model, whose request gate path took SLVT, brings it from -95.2 to -53.7 ps. Its other misses are the
 tiles' requests into the arbiters (``u_tile6/xbar_req_addr[3]`` into ``u_arb6.pointer[1]`` at -24.2 ps in ``bist``):
 tile-s9's clock-to-output at SS is slower than the first pass's model. The BIST paths into ``u_bank1`` that missed by
