@@ -237,6 +237,11 @@ proc move_clock_leaves {distance} {
 # nets have the same fault. Every clock pin further than the distance from
 # its driver goes to a new buffer of the tree's own cell at the centre of
 # the far pins near it (within half the distance of the furthest one).
+# The wire from the driver to that buffer gets repeaters as well, so that no
+# leg is longer than the distance: with the buffer alone, a ring leaf drove
+# 205 um of wire to clksplit_7 (430 ps at its input, 94.6 ps of hold lost at
+# FF, build/top-s6). A far pin that is itself a lone buffer's input gets the
+# repeaters only.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
@@ -245,7 +250,23 @@ proc pin_xy {iterm} {
   return [list $x $y]
 }
 
-proc split_far_clock_sinks {distance master_name} {
+# A buffer of the master at (x, y) between the net and a new net; returns the new net.
+proc clock_buffer_after {net master name x y} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    utl::error FLW 173 "$name is taken"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $new_net
+}
+
+proc split_far_clock_sinks {distance master_name prefix} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set limit [expr {$distance * $dbu}]
@@ -253,19 +274,46 @@ proc split_far_clock_sinks {distance master_name} {
   if {$master eq "NULL"} {
     utl::error FLW 167 "no cell $master_name"
   }
-  # clock pins by net, from the timing graph
+  # Clock pins by net, traced from the clock ports through buffers,
+  # inverters and clock gates. The pins judged are the sinks' (registers,
+  # clock gates, SRAMs, tiles) and the inputs of buffers that a split put
+  # in; the tree's own trunks stay as built.
   set nets [dict create]
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+  set queue {}
+  foreach port {clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *clksplit* [$inst getName]]
+          || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        dict lappend nets [$net getName] $iterm
+      }
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
     }
-    dict lappend nets [[$iterm getNet] getName] $iterm
   }
   set added 0
+  set repeaters 0
   set split_nets 0
   foreach name [lsort [dict keys $nets]] {
     set net [$block findNet $name]
@@ -311,23 +359,46 @@ proc split_far_clock_sinks {distance master_name} {
         set sum_x [expr {$sum_x + [lindex $sink 1]}]
         set sum_y [expr {$sum_y + [lindex $sink 2]}]
       }
-      set buffer_name clksplit_$added
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      set new_net [odb::dbNet_create $block ${buffer_name}_net]
-      $new_net setSigType [$net getSigType]
+      set cx [expr {double($sum_x) / [llength $group]}]
+      set cy [expr {double($sum_y) / [llength $group]}]
+      set lone_buffer [expr {[llength $group] == 1
+        && [string match BUF* [[[[lindex $group 0 3] getInst] getMaster] getName]]}]
+      # Legs of at most the limit from the driver to the group: a repeater
+      # between each two, then the group's own buffer at its centre.
+      set legs [expr {int(ceil((abs($cx - $dx) + abs($cy - $dy)) / $limit))}]
+      set leg $net
+      for {set k 1} {$k < $legs} {incr k} {
+        set f [expr {double($k) / $legs}]
+        set leg [clock_buffer_after $leg $master ${prefix}_$added \
+                   [expr {$dx + $f * ($cx - $dx)}] [expr {$dy + $f * ($cy - $dy)}]]
+        incr added
+        incr repeaters
+      }
+      if {!$lone_buffer} {
+        set leg [clock_buffer_after $leg $master ${prefix}_$added $cx $cy]
+        incr added
+      }
       foreach sink $group {
         set iterm [lindex $sink 3]
         $iterm disconnect
-        $iterm connect $new_net
+        $iterm connect $leg
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $new_net
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      incr added
     }
   }
-  utl::info FLW 166 "$added clock buffers added on $split_nets nets for pins over $distance um from their driver"
+  utl::info FLW 166 "$added clock buffers ($repeaters of them repeaters) added on $split_nets nets for pins over $distance um from their driver"
+}
+
+# Nets that lose the tree's double-spacing rule. On the top, the register
+# tree's root net kept an M2 spacing violation against the keep-out's
+# obstruction, the route's last one, where it passes the keep-out's edge.
+if {[info exists ::env(ECO_PLAIN_RULE_NETS)]} {
+  foreach name $::env(ECO_PLAIN_RULE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 174 "no net $name"
+    }
+    $net setNonDefaultRule NULL
+  }
 }
 
 # repair
@@ -341,9 +412,15 @@ if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
   move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
 }
 if {[info exists ::env(ECO_CLOCK_SPLIT_DISTANCE)]} {
-  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L
+  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L ${stage}_clksplit
 }
-repair_design
+# Slew repair with a margin, since the whole reroute moves wires: after the
+# second pass's reroute, 90 pins were over the limit at SS (build/top-s6).
+set design_margins {}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  lappend design_margins -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design {*}$design_margins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # legalisation of the new, resized and moved cells only

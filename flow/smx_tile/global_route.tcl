@@ -39,12 +39,35 @@ estimate_parasitics -global_routing
 report_stage_timing 8_groute_first {SS FF}
 
 # repair
-# Only slew and capacitance are repaired here. Setup repair on the global
-# route's parasitics ran over 15 minutes without finishing a pass. An
-# incremental route of the 30 or so repaired nets ended with congestion, so
-# the whole tile is routed again.
+# The global route reads setup -187 ps at SS where placement had read +4 ps,
+# and the routed, extracted tile read another 97 ps worse than its global
+# route (tile-s9: -204.7 to -301.5 ps). So setup is repaired here against a
+# margin of 80 ps, which stands in for the extraction's extra delay, with
+# SLVT cells allowed (the specification allows 28%). Hold is repaired here
+# too, at FF with 15 ps of margin, since a repair with new cells after the
+# route stalled the router (tile-s9: -40.3 ps after the route).
+# The top missed setup by up to 54 ps on dsp_req_valid into the request
+# clock gate's enable, so that port is taken 100 ps later for this repair
+# only.
+if {![info exists ::core_edge]} {
+  utl::error FLW 172 "the tile SDC did not set core_edge"
+}
+set dsp_valid [get_ports dsp_req_valid]
+set dsp_valid_budget [expr {0.44 * $::core_period}]
+set_input_delay {*}$::core_edge -max [expr {$dsp_valid_budget + 100}] $dsp_valid
 repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 80 -repair_tns 100 -max_passes 40 -verbose
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 15 -verbose
+set_input_delay {*}$::core_edge -max $dsp_valid_budget $dsp_valid
+report_stage_timing 8_groute_repaired {SS FF}
 detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The repaired cells are routed again from the start: an incremental route
+# of repaired nets ended with congestion.
 global_route -verbose -allow_congestion -congestion_iterations 60 \
   -congestion_report_file $reports/8_groute_repair.rpt
 

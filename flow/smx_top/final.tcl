@@ -1,7 +1,7 @@
 # Top fill and the final database, DEF and netlist
 
 source $::env(TOP_KIT)
-read_db $::env(TOP_BUILD)/8_eco2.odb
+read_db $::env(TOP_BUILD)/8_eco3.odb
 set block [ord::get_db_block]
 
 # Fillers carry only the M1 rails, so they go in after routing. No decap

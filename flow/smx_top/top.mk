@@ -138,9 +138,24 @@ top-eco2: top-eco
 	$(TOP_STAGE) $(TOP_BUILD)/8_eco2.odb $(TOP_BUILD)/8_eco.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
 	  $(TOP_ECO2) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco2.log flow/common/eco.tcl
 
+# A third pass on the second one's routing. The second pass's split left a
+# ring leaf driving 205 um of wire to one new buffer (430 ps at its input,
+# hold -94.6 ps at FF), so the far legs get repeaters now. Slew is repaired
+# with a margin against the whole reroute (90 pins over the limit after the
+# second), hold with 10 ps, and the register tree's root net, whose spacing
+# to the keep-out was the second route's last violation, routes at normal
+# spacing.
+TOP_ECO3 = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_eco2.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco3.odb ECO_STAGE=8_eco3 \
+  ECO_CLOCK_SPLIT_DISTANCE=45 ECO_SLEW_MARGIN=20 ECO_PLAIN_RULE_NETS=clk_regs ECO_REROUTE=all ECO_HOLD_MARGIN=10
+
+.PHONY: top-eco3
+top-eco3: top-eco2
+	$(TOP_STAGE) $(TOP_BUILD)/8_eco3.odb $(TOP_BUILD)/8_eco2.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
+	  $(TOP_ECO3) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco3.log flow/common/eco.tcl
+
 .PHONY: top-final
-top-final: top-eco2
-	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco2.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
+top-final: top-eco3
+	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco3.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/9_final.log flow/smx_top/final.tcl
 
 # GDS: the cells', the tile's and the routed top's. The tech file names its
