@@ -319,3 +319,24 @@ the route's own, since the stage no longer repairs it. The worst setup path now 
 ``place3551`` and ``place3549`` (51.6 fF), the net that carries the issue register's entry select across the queue,
 and the same wire gives the worst slew. Splitting such wires, and a larger inverter on ``dsp_req_valid``, have to
 come before the route, since a placement change after it stalls the router.
+
+Static IR drop of tile-s9
+=========================
+
+``signoff run signoff/smx_tile.toml -D build=build/tile-s9 --only power,ir -j 2 --out build/signoff-tile-s9-power``
+(887 s for the power check, 957 s for both):
+
+.. code-block:: text
+
+   PASS  power   4 of 4 items passed              9.0885 mW on the workload run (glitch power left out)
+   FAIL  ir      0 of 2 items passed
+           drop/VDD: 0.686% (at most 0.4), 4.8 mV at hold5962 (123.417, 62.37) um
+           drop/VSS: 0.563% (at most 0.4), 3.94 mV at place4662 (38.826, 38.88) um
+           static, ideal supplies: VDD over its 33 pin shapes on M6, VSS over its 36
+
+The first pass's tile read 0.29% (VSS) on the full grid. This is the first drop measured on the grid whose M5
+straps keep their via stacks to every other rail only. The estimate above put the thinning's cost at +0.05%; the
+measured rise over the first pass is about 0.4% on VDD. The worst VDD cell sits in the tile's north-east corner, 1.4 um from the east edge and 1.3 um
+from the north edge, which suggests rail ends beyond the last fed via at the edge; that has not been checked. The
+grid is built before placement, so a denser grid at the edges or a full via set where the global route has room
+needs the tile placed and routed again. It stands in signoff/pending (smx_tile:ir).

@@ -4,6 +4,7 @@ source $::env(ECO_CORNERS_KIT)
 source $::env(FLOW_COMMON)/constraints.tcl
 source $::env(FLOW_COMMON)/timing_summary.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/path_repair.tcl
 read_db $::env(ECO_INPUT)
 name_scan_port_nets
 
@@ -34,53 +35,11 @@ foreach corner {SS FF} {
 }
 report_stage_timing ${stage}_before {SS FF} $build/reports
 
-# setup by threshold swaps
-# Cells on failing setup paths take their SLVT twin, which has the LVT cell's
-# footprint and pins, so no wire moves. Setup repair by the resizer on the
-# extracted parasitics crashed when it buffered (signal 11 after RSZ-0075)
-# and had not ended its first pass of sizing after 25 minutes. The swaps
-# stop where SLVT would pass 25% of the cells, under the 28% allowed.
-proc swap_failing_paths {share_limit slack_target args} {
-  set block [ord::get_db_block]
-  set cells 0
-  set slvt 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-      incr cells
-      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-        incr slvt
-      }
-    }
-  }
-  set swapped 0
-  for {set round 0} {$round < 20} {incr round} {
-    set changed 0
-    foreach end [find_timing_paths -path_delay max {*}$args -group_path_count 5000 -endpoint_path_count 1 \
-                   -slack_max $slack_target] {
-      foreach point [get_property $end points] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-        if {$inst eq "NULL" || $slvt >= $share_limit * $cells} {
-          continue
-        }
-        set name [[$inst getMaster] getName]
-        if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin_name]} {
-          continue
-        }
-        set twin [[ord::get_db] findMaster $twin_name]
-        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-          incr slvt
-          incr changed
-        }
-      }
-    }
-    incr swapped $changed
-    if {$changed == 0} {
-      break
-    }
-  }
-  utl::info FLW 161 [format "%d cells swapped to SLVT, %d of %d cells SLVT" $swapped $slvt $cells]
-}
-
+# setup by threshold swaps (flow/common/path_repair.tcl)
+# Setup repair by the resizer on the extracted parasitics crashed when it
+# buffered (signal 11 after RSZ-0075) and had not ended its first pass of
+# sizing after 25 minutes. The swaps stop where SLVT would pass 25% of the
+# cells, under the 28% allowed.
 if {$::env(ECO_SETUP_SLVT)} {
   swap_failing_paths 0.25 0
   report_stage_timing ${stage}_swapped {SS FF} $build/reports
@@ -125,56 +84,8 @@ if {[info exists ::env(ECO_RAIL_FEEDS)]} {
   feed_edge_rails 1.0
 }
 
-# drivers on failing paths
-# Each cell on a path under the slack asked for whose output slews over 40 ps
-# takes the next drive strength of its family, for up to four rounds.
-proc next_drive {master_name} {
-  if {![regexp {^(.+?)x(\d+)f?_ASAP7_75t_(\w+)$} $master_name -> family strength vt]} {
-    return ""
-  }
-  set best ""
-  set best_strength 1000
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$master getName] -> other]
-          && $other > $strength && $other < $best_strength} {
-        set best [$master getName]
-        set best_strength $other
-      }
-    }
-  }
-  return $best
-}
-
-proc size_up_paths {label slack_target slew_limit args} {
-  set resized 0
-  for {set round 0} {$round < 4} {incr round} {
-    set changed 0
-    foreach path [find_timing_paths -path_delay max {*}$args -group_path_count 2000 \
-                    -endpoint_path_count 1 -slack_max $slack_target] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
-          continue
-        }
-        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew_limit} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst $cell]
-        set larger [next_drive [[$inst getMaster] getName]]
-        if {$larger ne "" && [$inst swapMaster [[ord::get_db] findMaster $larger]]} {
-          incr changed
-        }
-      }
-    }
-    incr resized $changed
-    if {$changed == 0} {
-      break
-    }
-  }
-  utl::info FLW 168 "$resized cells resized on $label"
-}
-
+# drivers on failing paths (flow/common/path_repair.tcl), with a slew limit
+# of 40 ps
 # The top's DSP budgets count from the spine's mean register arrival, and the
 # top clocks the tile's request clock gate well ahead of that mean, so a path
 # to the gate's enable that meets the tile's own budget can still miss the

@@ -3,6 +3,7 @@
 source $::env(FLOW_COMMON)/asap7_corners.tcl
 source $::env(FLOW_COMMON)/constraints.tcl
 source $::env(FLOW_COMMON)/timing_summary.tcl
+source $::env(FLOW_COMMON)/path_repair.tcl
 read_db $::env(TILE_BUILD)/7_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
@@ -29,6 +30,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# long nets
+# The worst routed paths of tile-s9 lost 150 to 190 ps each in the wire of
+# a select net that spans the queue on M2 and M3 (29 loads, 53 fF). Every
+# net longer than 60 um is buffered before the route, on placement
+# parasitics: on the global route's, the same repair had not finished its
+# first pass after 25 minutes.
+estimate_parasitics -placement
+repair_design -max_wire_length 60
+detailed_placement
+optimize_mirroring
+
 # global route
 # With the grid's strap vias thinned, a few gcell edges were left one track
 # over after 30 rounds of rerouting and none after 60.
@@ -39,36 +51,34 @@ estimate_parasitics -global_routing
 report_stage_timing 8_groute_first {SS FF}
 
 # repair
-# The global route reads setup -187 ps at SS where placement had read +4 ps,
+# The global route read setup -187 ps at SS where placement had read +4 ps,
 # and the routed, extracted tile read another 97 ps worse than its global
-# route (tile-s9: -204.7 to -301.5 ps). So setup is repaired here against a
-# margin of 80 ps, which stands in for the extraction's extra delay, with
-# SLVT cells allowed (the specification allows 28%). Hold is repaired here
-# too, at FF with 15 ps of margin, since a repair with new cells after the
-# route stalled the router (tile-s9: -40.3 ps after the route).
+# route (tile-s9: -204.7 to -301.5 ps). Setup is repaired here against a
+# margin of 80 ps, which stands in for the extraction's extra delay, by SLVT
+# swaps (up to 25% of the cells, under the specification's 28%) and larger
+# drivers on the failing paths. The resizer's own setup repair on these
+# parasitics routed its nets again at each move, and its worst slack swung
+# between -260 and -506 ps over 380 moves. Hold is repaired here too, at FF
+# with 15 ps of margin, since a repair with new cells after the route
+# stalled the router (tile-s9: -40.3 ps after the route). The resizer
+# routes its own new nets; the moves of legalisation get an incremental
+# global route. Inside the incremental route, the hold repair stopped on the
+# swaps' parasitics (EST-0104).
 # The top missed setup by up to 54 ps on dsp_req_valid into the request
-# clock gate's enable, so that port is taken 100 ps later for this repair
-# only.
-if {![info exists ::core_edge]} {
-  utl::error FLW 172 "the tile SDC did not set core_edge"
-}
-set dsp_valid [get_ports dsp_req_valid]
-set dsp_valid_budget [expr {0.44 * $::core_period}]
-set_input_delay {*}$::core_edge -max [expr {$dsp_valid_budget + 100}] $dsp_valid
-repair_design
+# clock gate's enable, so the paths from that port are repaired to 180 ps.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 80 -repair_tns 100 -max_passes 40 -verbose
+swap_failing_paths 0.25 80
+swap_failing_paths 0.25 180 -from [get_ports dsp_req_valid]
 set_dont_use $slvt_cells
+size_up_paths "failing setup paths" 80 40
+size_up_paths "paths from dsp_req_valid" 180 40 -from [get_ports dsp_req_valid]
+report_stage_timing 8_groute_setup_repair {SS FF}
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15 -verbose
-set_input_delay {*}$::core_edge -max $dsp_valid_budget $dsp_valid
-report_stage_timing 8_groute_repaired {SS FF}
+global_route -start_incremental
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-
-# The repaired cells are routed again from the start: an incremental route
-# of repaired nets ended with congestion.
-global_route -verbose -allow_congestion -congestion_iterations 60 \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/8_groute_repair.rpt
 
 estimate_parasitics -global_routing

@@ -96,7 +96,7 @@ tile-cts: tile-place
 .PHONY: tile-groute
 tile-groute: tile-cts
 	$(TILE_STAGE) $(TILE_BUILD)/8_groute.odb $(TILE_BUILD)/7_cts.odb $(TILE_SDC_ALL) \
-	  flow/smx_tile/global_route.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  flow/smx_tile/global_route.tcl flow/common/path_repair.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_OPENROAD) -log $(TILE_BUILD)/8_groute.log flow/smx_tile/global_route.tcl
 
 .PHONY: tile-route
@@ -118,7 +118,7 @@ TILE_ECO = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BU
 .PHONY: tile-eco
 tile-eco: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/8_eco.odb $(TILE_BUILD)/8_route.odb $(TILE_SDC_ALL) \
-	  flow/common/eco.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_ECO) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco.log flow/common/eco.tcl
 
 # final database, netlist and parasitics
