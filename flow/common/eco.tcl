@@ -323,7 +323,7 @@ if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
   move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
 }
 if {[info exists ::env(ECO_CLOCK_SPLIT_DISTANCE)]} {
-  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L ${stage}_clksplit
+  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L clksplit_${stage}
 }
 # Slew repair with a margin, since the whole reroute moves wires: after the
 # second pass's reroute, 90 pins were over the limit at SS (build/top-s6).

@@ -1,5 +1,5 @@
-# Setup repair by cell swaps on failing paths, shared by the ECO stage and
-# the tile's repair on its global route. Neither adds a cell or a net.
+# Setup repair by cell swaps on failing paths, for the ECO stage on routed
+# databases with extracted parasitics. Neither adds a cell or a net.
 
 # threshold swaps
 # Cells on failing setup paths take their SLVT twin, which has the LVT cell's

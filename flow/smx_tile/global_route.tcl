@@ -3,7 +3,6 @@
 source $::env(FLOW_COMMON)/asap7_corners.tcl
 source $::env(FLOW_COMMON)/constraints.tcl
 source $::env(FLOW_COMMON)/timing_summary.tcl
-source $::env(FLOW_COMMON)/path_repair.tcl
 read_db $::env(TILE_BUILD)/7_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
@@ -55,25 +54,18 @@ report_stage_timing 8_groute_first {SS FF}
 # and the routed, extracted tile read another 97 ps worse than its global
 # route (tile-s9: -204.7 to -301.5 ps). Setup is repaired here against a
 # margin of 80 ps, which stands in for the extraction's extra delay, by SLVT
-# swaps (up to 25% of the cells, under the specification's 28%) and larger
-# drivers on the failing paths. The resizer's own setup repair on these
-# parasitics routed its nets again at each move, and its worst slack swung
-# between -260 and -506 ps over 380 moves. Hold is repaired here too, at FF
-# with 15 ps of margin, since a repair with new cells after the route
-# stalled the router (tile-s9: -40.3 ps after the route). The resizer
-# routes its own new nets; the moves of legalisation get an incremental
-# global route. Inside the incremental route, the hold repair stopped on the
-# swaps' parasitics (EST-0104).
-# The top missed setup by up to 54 ps on dsp_req_valid into the request
-# clock gate's enable, so the paths from that port are repaired to 180 ps.
+# swaps (the specification allows 28% of the cells) and sizing alone. With
+# buffering and cloning as well, each move routed its nets again and the
+# worst slack swung between -260 and -506 ps over 380 moves. Swaps made
+# through the database instead left the parasitics inconsistent (EST-0104)
+# for every later estimate. Hold is repaired here too, at FF with 15 ps of
+# margin, since a repair with new cells after the route stalled the router
+# (tile-s9: -40.3 ps after the route). The resizer routes its own new nets;
+# the moves of legalisation get an incremental global route.
 unset_dont_use $slvt_cells
-swap_failing_paths 0.25 80
-swap_failing_paths 0.25 180 -from [get_ports dsp_req_valid]
+repair_timing -setup -setup_margin 80 -repair_tns 100 -sequence "vt_swap,sizeup" -verbose
 set_dont_use $slvt_cells
-size_up_paths "failing setup paths" 80 40
-size_up_paths "paths from dsp_req_valid" 180 40 -from [get_ports dsp_req_valid]
 report_stage_timing 8_groute_setup_repair {SS FF}
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement

@@ -4,6 +4,19 @@ source $::env(TOP_KIT)
 read_db $::env(TOP_BUILD)/8_eco3.odb
 set block [ord::get_db_block]
 
+# Names that begin with a digit are no Verilog identifiers, and the netlist
+# writer does not escape them: the third ECO pass of build/top-s7 named its
+# clock buffers after its stage (8_eco3_clksplit_*), and sign-off's netlist
+# reader stopped at the first. They take a prefix.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regexp {^[0-9]} [$object getName]]} {
+    $object rename "eco_[$object getName]"
+    incr renamed
+  }
+}
+utl::info FLW 175 "$renamed instances and nets renamed to begin with a letter"
+
 # Fillers carry only the M1 rails, so they go in after routing. No decap
 # cells, whose M1 and M2 could break spacing to routed wires. Each gap takes
 # the filler of its neighbours' threshold voltage, since the implant layers
