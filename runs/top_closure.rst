@@ -604,3 +604,74 @@ and stays in signoff/pending.
 The DRC of ``build/signoff-s6`` (the top's GDS merged with tile-s9's, 297 of the die's 1,485 windows, 4,010 s) found
 no marker in a class beyond a stock block's and failed only on its pending row, which is removed: with the tile's
 full route the five M4, V4 and M5 classes are gone from the top as well.
+
+Third ECO pass (build/top-s7)
+=============================
+
+The second pass's sign-off left three causes that a pass on its routing can reach: the split's long leg to
+``clksplit_7`` (205 um of unbuffered wire from ``clkbuf_4_7__f_ring_clk_regs``), slew repair that the whole reroute
+undid (90 pins over at SS), and the spacing of ``clk_regs`` to the keep-out, which routed with the tree's
+double-spacing rule. The pass (``make top-eco3 TOP_BUILD=build/top-s7 TILE_BUILD=build/tile-s9 TOP_THREADS=7``, with
+the earlier stages held by ``-o``) reads the second pass's routing and changes:
+
+- The split gives every far leg repeaters, so that no leg is longer than 45 um, and judges the inputs of the
+  buffers that an earlier split put in as well as the sinks. The clock pins are traced through buffers, inverters
+  and clock gates from the clock ports: the timing graph's ``is_clock`` holds only the sinks' pins, and with it the
+  first trial found no leg at all.
+- Slew and capacitance are repaired with a 20% margin.
+- ``clk_regs`` routes at normal spacing; hold is repaired to 10 ps of margin.
+
+On the extracted routing (tile-s9's views) and then inside the incremental global route:
+
+.. code-block:: text
+
+   before                     setup -55.9 ps (TNS -466.1) at SS, hold -78.2 ps at SS, -94.6 ps at FF
+   61 cells to SLVT           setup TNS -186.6 ps; 5,949 of 38,525 cells SLVT (15.4%)
+   sizing of failing paths    no cell resized (no driver on them slews over 40 ps)
+   clock split                27 buffers on 14 nets, 26 of them repeaters (4 on the leg to clksplit_7)
+   slew and capacitance       131 violations with the margin: 114 buffers, 10 cells resized
+   hold                       289 endpoints, 482 buffers, -45.4 to -5.5 ps (u_tile1/dsp_req_valid, the tile's
+                              own hold time at its pin, which no buffer on the top's side reaches within margin)
+   reroute                    4,943 nets touched, all 37,075 wires removed
+
+The whole route went 19,600, 4,782, 4,172, 161, 3 and then one violation from its seventh round to the end (6,776 s
+for the stage). The last one is again an M2 spacing to the keep-out's obstruction, now at its east edge
+(257.742, 136.93) on ``net18335``, whose load ``place18335`` stands 0.1 um from the edge; the second pass's was
+``clk_regs`` at the west edge. So the rule on ``clk_regs`` was not the cause: cells are placed against the keep-out's
+edge, and the router's access to their pins ends 13 to 31 nm from the obstruction. A halo around the keep-out for
+placement, or moving the cells within half a micron of its edges before the reroute, is the fix; neither is in
+this pass.
+
+The split's buffers were named after the stage (``8_eco3_clksplit_*``). A name that begins with a digit is no Verilog
+identifier, the netlist writer does not escape it, and sign-off's power check stopped in its netlist reader. The
+top's final stage now renames such objects (54 instances and nets here), and the split names its buffers
+``clksplit_<stage>``. ``build/top-s7b`` is ``make top-gds`` from the same ``8_eco3.odb`` with the renaming stage;
+its geometry is the same as build/top-s7's.
+
+Sign-off of the third pass
+==========================
+
+``signoff run signoff/smx_top.toml -D build=build/top-s7 -D tile_build=build/tile-s9 --only
+parasitics,slack,clocks,electrical,routing,antenna,lvs,drc,power,ir -j 3 --out build/signoff-s7``, and the power and
+IR checks again on the renamed database (``-D build=build/top-s7b --only power,ir -j 2 --out build/signoff-s7b``):
+
+.. code-block:: text
+
+                             second pass (s6)                  third pass (s7, s7b)
+   lvs                       every item passes                 every item passes (1,152 s)
+   parasitics                every item passes                 every item passes
+   setup func SS             -53.7 ps, 31 endpoints            -53.8 ps, 16 endpoints, 219.8 ps in all
+                                                               (dsp_req_valid[3] into u_tile3)
+   setup bist SS             -24.2 ps, 24 endpoints            -16.3 ps, 9 endpoints
+                                                               (gen_port[4] payload_addr[2] into u_bank15 we_in)
+   hold func SS / TT / FF    -78.2 / -90.8 / -94.6 ps          -1.4 / -3.7 / -15.1 ps (1, 2 and 6 endpoints)
+   hold shift SS / FF        -78.2 / -94.6 ps                  -37.0 / -42.1 ps, scan_en into u_ring_node.out_data[5]
+   slew SS / TT              90 / 58 pins, worst 431 ps        16 / 3 pins, worst 331.9 ps (_30017_/A1)
+   power (s7b)               not run                           108.8 mW on the workload at TT (SRAMs 80.4 mW)
+   ir (s7b)                  not run                           VDD 1.573% at u_bank6, VSS 1.420% at u_bank9
+                                                               (at most 2%, the top's share): pass
+
+The leg repeaters took the hold miss of the ring node's scan link from -94.6 to -15.1 ps at FF; what is left there
+is the same register's capture clock, late behind its repeaters, against ``scan_en`` (no input delay at hold) and
+``ring_in_data[5]``. The setup miss is the tile's DSP input, which the tile's own repair before its route addresses
+(runs/tile_closure.rst).

@@ -54,17 +54,29 @@ report_stage_timing 8_groute_first {SS FF}
 # and the routed, extracted tile read another 97 ps worse than its global
 # route (tile-s9: -204.7 to -301.5 ps). Setup is repaired here against a
 # margin of 80 ps, which stands in for the extraction's extra delay, by SLVT
-# swaps (the specification allows 28% of the cells) and sizing alone. With
-# buffering and cloning as well, each move routed its nets again and the
-# worst slack swung between -260 and -506 ps over 380 moves. Swaps made
-# through the database instead left the parasitics inconsistent (EST-0104)
-# for every later estimate. Hold is repaired here too, at FF with 15 ps of
-# margin, since a repair with new cells after the route stalled the router
-# (tile-s9: -40.3 ps after the route). The resizer routes its own new nets;
-# the moves of legalisation get an incremental global route.
+# swaps alone (the specification allows 28% of the cells), which move no
+# pin. With sizing, each move routed the cell's nets again, and the worst
+# slack swung between -50 and -210 ps over 690 moves; with buffering and
+# cloning as well, between -260 and -506 ps over 380. Swaps made through
+# the database instead of the resizer left the parasitics inconsistent for
+# every later estimate (EST-0104). Hold is repaired here too, at FF with
+# 15 ps of margin, since a repair with new cells after the route stalled
+# the router (tile-s9: -40.3 ps after the route). The resizer routes its
+# own new nets, and legalisation's moves get an incremental global route.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 80 -repair_tns 100 -sequence "vt_swap,sizeup" -verbose
+repair_timing -setup -setup_margin 80 -repair_tns 100 -sequence "vt_swap" -verbose
 set_dont_use $slvt_cells
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+}
+utl::info FLW 176 [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_stage_timing 8_groute_setup_repair {SS FF}
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
