@@ -211,9 +211,24 @@ foreach {index domain} $chain_domains {
     }
     set inst [[lindex $sinks 0] getInst]
     if {[string match scan_out_gate_* [$inst getName]]} {
+      # The gate reaches its port directly or, after the clock tree stage,
+      # through the port's buffer
       set output [[$inst findITerm Y] getNet]
-      foreach port [$output getBTerms] {
-        set end [$port getName]
+      while {$output != "NULL"} {
+        foreach port [$output getBTerms] {
+          set end [$port getName]
+        }
+        set next "NULL"
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]
+              && [llength [$output getITerms]] == 2} {
+            set next [[[$load getInst] findITerm Y] getNet]
+          }
+        }
+        if {$end != "" || $next == "NULL"} {
+          break
+        }
+        set output $next
       }
       break
     }

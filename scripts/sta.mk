@@ -203,6 +203,11 @@ sta-case-sta_ir_%.tcl: $(STA_IR)/tile.csv
 	@mkdir -p $(STA_CASES)/ir_$*
 	$(call sta_expect_failure,tests/cases/sta_ir_$*.tcl,$(call STA_IR_TOP,tests/cases/sta_ir_$*.tcl,$(STA_CASES)/ir_$*))
 
+# The floorplan check on the final tile, where the scan ports have their buffers
+sta-case-sta_floorplan_tile_%.tcl:
+	$(call sta_expect_failure,tests/cases/sta_floorplan_tile_$*.tcl,\
+	  env CHECK_DB=$(STA_TILE_DB) CHECK_EDIT=tests/cases/sta_floorplan_tile_$*.tcl $(STA_FLOORPLAN) scripts/check_floorplan.tcl)
+
 sta-case-sta_layout_tile_%.tcl:
 	$(call sta_expect_failure,tests/cases/sta_layout_tile_$*.tcl,$(call STA_TARGETS,tile,tests/cases/sta_layout_tile_$*.tcl))
 

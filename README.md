@@ -11,20 +11,19 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 
 The design is not signed off. Both levels went through a first full pass to GDS and a `signoff run` each, and the
 closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The
-tile now routes from a global route with no overflowed edge to one router violation in its 34 rounds (an M3 short
-between VDD and a queue entry's clock leaf at a strap's via stack), and its ECO stage swaps failing paths to SLVT,
-which the first pass's database could not do for want of the SLVT library. Sign-off of that tile (build/tile-s9)
-reads setup -154.3 ps at SS (was -255.9 ps), hold -40.3 ps, one LVS short (was 233), 184 slew pins at SS, and a DRC
-with no marker beyond a stock block's. Repair with new or larger cells after the route stalled the router at 20,551
-violations, so the tile's remaining setup (a 256 ps wire that carries the issue register's entry select across the
-queue) and hold have to be closed before its route. The top's second ECO pass, run again with its clock split inside
-the incremental route, has no open net left: on tile-s9's views (build/top-s6) LVS and parasitics pass every item,
-setup reads -53.7 ps at SS (the DSP request valid into the tiles' request clock gate), hold -94.6 ps at FF (a scan
-link in the ring node behind a clock split fed by a long wire) and 90 slew pins at SS. The 234 DRC markers of the
-earlier top run were all the first pass's five-round tile route, eight times over, and with tile-s9's GDS merged
-the top's DRC has no marker beyond a stock block's. The final netlists of both
-(build/top-s6 with tile-s9) pass the scan shift through every chain, the four-state simulations and BIST on all 16
-banks. Every miss stands in signoff/pending with its figure. The specification is
+tile (build/tile-s9) routes from a global route with no overflowed edge to one router violation in its 34 rounds (an
+M3 short between VDD and a queue entry's clock leaf at a strap's via stack), and its ECO stage swaps failing paths to
+SLVT. Its sign-off reads setup -154.3 ps at SS, hold -40.3 ps, one LVS short, 184 slew pins at SS and a DRC with no
+marker beyond a stock block's; its static IR drop is 0.686% on VDD against its 0.4% share. The tile's repair is
+moving before its route: nets over 60 um are buffered before the global route, and SLVT swaps and hold repair run
+on the global route's parasitics (not routed yet). The top's third ECO pass (build/top-s7, on tile-s9's views) put
+repeaters on the clock split's long legs and repaired slew with a margin, then routed the whole top again to one
+violation (M2 spacing of a pin's access to the keep-out's edge). Its sign-off reads setup -53.8 ps at SS (the DSP
+request valid into the tiles' request clock gate, a tile-side fix), -16.3 ps in `bist`, hold -15.1 ps at FF and
+-42.1 ps in `shift` (both on one ring-node register behind the repeaters), 16 slew pins at SS, LVS and parasitics
+passing every item, and a static IR drop of 1.573% (VDD) within the top's 2% share. Every tile placement is within
+3% at 1.25 x peak (worst 2.07%). The final netlists (build/top-s7b with tile-s9) pass the scan shift through every
+chain, the four-state simulations and BIST on all 16 banks. Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the placed tile is at the specification's 58%, and
@@ -35,18 +34,18 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -154.3 ps at sign-off after its SLVT swaps (build/tile-s9; first routed tile -255.9 ps); top -53.7 ps at sign-off on tile-s9's views after the second ECO pass run again (build/top-s6, DSP request valid into the tiles; -24.2 ps in `bist`), -95.2 ps on the first pass's tile views | runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -40.3 ps at SS and -39.0 ps at FF at sign-off (build/tile-s9, not repaired after the route); top -78.2 ps at SS and -94.6 ps at FF at sign-off (build/top-s6), a scan link in the ring node behind a clock split; flat timing of the first pass -83.5 ps at SS and -27.4 ps at FF | runs/tile_closure.rst, runs/top_closure.rst |
-| tile IR drop within its share of 0.4% | 0.29% (VSS) on the workload's 8.975 mW at TT | runs/tile_signoff.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -154.3 ps at sign-off after its SLVT swaps (build/tile-s9; first routed tile -255.9 ps); top -53.8 ps at sign-off on tile-s9's views after the third ECO pass (build/top-s7, DSP request valid into the tiles; -16.3 ps in `bist`) | runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -40.3 ps at SS and -39.0 ps at FF at sign-off (build/tile-s9, not repaired after the route); top -1.4 ps at SS and -15.1 ps at FF in `func`, -42.1 ps at FF in `shift`, at sign-off (build/top-s7), one ring-node register | runs/tile_closure.rst, runs/top_closure.rst |
+| tile IR drop within its share of 0.4% | 0.686% (VDD) and 0.563% (VSS) at sign-off on the workload's 9.09 mW (build/tile-s9, open); the first pass's full grid read 0.29% | runs/tile_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
 | about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
-| channels between tiles at most 12 um | 9.936 um | `make layout-targets` on the routed databases |
-| SLVT at most 28% of cells | tile 8.4% (2,326 of 27,794 cells) after the ECO stage's swaps (build/tile-s9); the spine 15.3% (5,888 of 38,530 cells) on the second ECO pass's final database (build/top-s5, `make layout-targets`'s script) | `make layout-targets`, runs/tile_closure.rst, runs/top_closure.rst |
-| static IR drop at most 3% at 1.25 x peak power | 1.09 to 1.48% at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 8.975 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.87% (VDD) and 1.82% (VSS) against its 2.5% share, on the first pass's routed top; sign-off's static drop at 1 x: first routed top 1.72%, re-routed top VDD 1.64% and VSS 5.42% at one hold buffer on a rail at a tile halo's edge; with those rails fed, the project's script reads the spine's VSS worst at 1.25 x down from 6.59% to 1.53% on the same database, and sign-off's static drop of the ECO stage's top is VDD 1.64% and VSS 1.49% at 1 x (pass) | `make ir-per-placement`, runs/top_ir.rst, runs/top_closure.rst |
-| BIST passes on all 16 banks | passes in RTL simulation and on the routed netlists (latest: build/top-s6 with tile-s9's netlist, where the scan shift of the tile and of every top chain and the four-state simulations of the RTL and of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
+| channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
+| SLVT at most 28% of cells | tile 8.4% (2,326 of 27,799 cells, build/tile-s9), the spine 15.2% (5,945 of 39,153, build/top-s7b), the whole design 9.4% (24,553 of 261,545) | `make layout-targets` on build/tile-s9 and build/top-s7b |
+| static IR drop at most 3% at 1.25 x peak power | 1.62 to 2.07% (VDD) and 1.42 to 1.88% (VSS) at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 9.088 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.79% (VDD) against its 2.5% share, on the third ECO pass's top and tile-s9; sign-off's static drop of that top at 1 x: VDD 1.573%, VSS 1.420% (pass) | `make ir-per-placement`, doc/integration.rst, runs/top_closure.rst |
+| BIST passes on all 16 banks | passes in RTL simulation and on the routed netlists (latest: build/top-s7b with tile-s9's netlist, where the scan shift of the tile and of every top chain and the four-state simulations of the RTL and of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
 
@@ -67,7 +66,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco`, `make top-eco`, `make top-eco2` | setup repair on a level's extracted routing: on the tile SLVT swaps alone, which move no wire; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves and splits, and the whole top routed again |
+| `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco3` | setup repair on a level's extracted routing: on the tile SLVT swaps alone, which move no wire; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, and the whole top routed again |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
