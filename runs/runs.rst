@@ -350,6 +350,26 @@ before the clock tree.
      - see top_closure.rst
      - LVS and parasitics pass; 90 slew pins at SS
      - top_closure.rst
+   * - tile-s9: static IR drop (sign-off power and ir)
+     - smx_tile
+     - sign-off (power, ir)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9.09 mW; IR VDD 0.686%, VSS 0.563% against 0.4%
+     - tile_closure.rst
+   * - top-s7: third ECO pass (leg repeaters, slew margin, whole reroute), sign-off s7 and s7b
+     - smx_top
+     - ECO stage to GDS; sign-off on tile-s9's views (parasitics, slack, clocks, electrical, routing, lvs, drc; power and ir on the renamed top-s7b)
+     - -53.8 (func), -16.3 (bist)
+     - -220
+     - -1.4 (SS), -15.1 (FF), -42.1 (FF, shift)
+     - not run
+     - 1 (router and routing check, M2 spacing at the keep-out's east edge)
+     - LVS, parasitics and clocks pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% (pass)
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

@@ -660,6 +660,8 @@ IR checks again on the renamed database (``-D build=build/top-s7b --only power,i
                              second pass (s6)                  third pass (s7, s7b)
    lvs                       every item passes                 every item passes (1,152 s)
    parasitics                every item passes                 every item passes
+   clocks                    not run                           every item passes (4,098 s)
+   routing                   not run                           1 violation: the router's M2 spacing at the keep-out
    setup func SS             -53.7 ps, 31 endpoints            -53.8 ps, 16 endpoints, 219.8 ps in all
                                                                (dsp_req_valid[3] into u_tile3)
    setup bist SS             -24.2 ps, 24 endpoints            -16.3 ps, 9 endpoints
@@ -675,3 +677,44 @@ The leg repeaters took the hold miss of the ring node's scan link from -94.6 to 
 is the same register's capture clock, late behind its repeaters, against ``scan_en`` (no input delay at hold) and
 ``ring_in_data[5]``. The setup miss is the tile's DSP input, which the tile's own repair before its route addresses
 (runs/tile_closure.rst).
+
+Flat timing of the third pass
+=============================
+
+``make flat-timing STA_BUILD=build/sta-s7 STA_TILE_RUN=build/signoff-tile-s9 STA_TOP_RUN=build/signoff-s7c``, where
+``build/signoff-s7c`` is sign-off's parasitics check alone on the renamed top (``-D build=build/top-s7b --only
+parasitics``), whose netlist the timer can read:
+
+.. code-block:: text
+
+   mode   corner setup_wns  setup_tns  hold_wns  hold_tns across_su across_ho tile_hold     alone
+   func   SS        -152.2   -67887.4     -38.5    -669.2     -22.3     -38.5      -2.6      -3.8
+   func   FF         183.1        0.0     -49.1   -5447.3     220.0     -49.1     -16.1     -15.7
+   shift  SS         550.7        0.0     -82.0    -751.2     550.7     -38.5      -2.6      -3.8
+   shift  FF         696.8        0.0     -62.9   -5521.5     696.8     -49.1     -16.1     -15.7
+   bist   SS        -152.2   -67860.3     -36.8    -179.3      -7.7     -36.8      -2.6      -3.8
+   bist   FF         183.1        0.0     -26.9   -1711.8     220.0     -26.9     -16.1     -15.7
+
+Against the second pass (build/sta-s6), hold went from -78.2 to -38.5 ps at SS and from -94.6 to -49.1 ps at FF in
+``func``, and from -111.8 to -82.0 ps in ``shift``; the worst hold is now through a tile pin, against -1.4 and
+-15.1 ps on the tile's models at sign-off, so the models read hold at the tile's pins optimistically by up to 37 ps.
+Setup is still the tiles' own miss (-154.3 ps in tile-s9 alone). The check fails in every mode and stays in
+signoff/pending.
+
+Hand-off views of the third pass
+================================
+
+``make -j 2 handoff TILE_BUILD=build/tile-s9 TOP_BUILD=build/top-s7b HANDOFF_BUILD=build/handoff-s7`` built every
+view in about five minutes: the tile's abstract, GDS, netlist, SPEF and models at SS, TT and FF (each corner in a
+session of its own), the top's GDS with the tile's merged, netlist and SPEF, and both levels' SDC for ``func``,
+``shift`` and ``bist``. Its checks:
+
+.. code-block:: text
+
+   PASS smx_top.gds: 8 smx_tile and 16 fakeram_256x64 references at their DEF placements, tile layout merged
+   PASS SS: 68 port edges within 5.0 ps, worst 1.705 ps     (tile model against the routed tile's own timing)
+   PASS TT: 68 port edges within 5.0 ps, worst 1.133 ps
+   PASS FF: 68 port edges within 5.0 ps, worst 0.818 ps
+
+The manifest (sizes, checksums, origins and what the hand-off does not check) is runs/handoff_manifest.txt, as
+``flow/handoff/manifest.py`` wrote it. These views come from databases that are not signed off.
