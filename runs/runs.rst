@@ -368,7 +368,7 @@ before the clock tree.
      - -1.4 (SS), -15.1 (FF), -42.1 (FF, shift)
      - not run
      - 1 (router and routing check, M2 spacing at the keep-out's east edge)
-     - LVS, parasitics and clocks pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% (pass)
+     - LVS, parasitics, clocks and DRC pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% (pass)
      - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated

@@ -29,16 +29,23 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# long nets
+# long nets and hold
 # The worst routed paths of tile-s9 lost 150 to 190 ps each in the wire of
 # a select net that spans the queue on M2 and M3 (29 loads, 53 fF). Every
 # net longer than 60 um is buffered before the route, on placement
 # parasitics: on the global route's, the same repair had not finished its
-# first pass after 25 minutes.
+# first pass after 25 minutes. Hold is repaired here too, before the global
+# route, so that no cell moves after it: repaired on the global route's
+# parasitics, with the moves legalised and routed again incrementally, the
+# tile went from -32.3 to -279.7 ps of setup at SS (build/tile-s10, third
+# trial). Placement parasitics read hold 25 to 45 ps better than the global
+# route did (tile-s9, tile-s10), so the margin is 40 ps at FF.
 estimate_parasitics -placement
 repair_design -max_wire_length 60
+repair_timing -hold -hold_margin 40 -verbose
 detailed_placement
 optimize_mirroring
+check_placement -verbose
 
 # global route
 # With the grid's strap vias thinned, a few gcell edges were left one track
@@ -49,23 +56,40 @@ global_route -verbose -allow_congestion -congestion_iterations 60 \
 estimate_parasitics -global_routing
 report_stage_timing 8_groute_first {SS FF}
 
-# repair
+# setup
 # The global route read setup -187 ps at SS where placement had read +4 ps,
 # and the routed, extracted tile read another 97 ps worse than its global
 # route (tile-s9: -204.7 to -301.5 ps). Setup is repaired here against a
 # margin of 80 ps, which stands in for the extraction's extra delay, by SLVT
 # swaps alone (the specification allows 28% of the cells), which move no
-# pin. With sizing, each move routed the cell's nets again, and the worst
-# slack swung between -50 and -210 ps over 690 moves; with buffering and
-# cloning as well, between -260 and -506 ps over 380. Swaps made through
-# the database instead of the resizer left the parasitics inconsistent for
-# every later estimate (EST-0104). Hold is repaired here too, at FF with
-# 15 ps of margin, since a repair with new cells after the route stalled
-# the router (tile-s9: -40.3 ps after the route). The resizer routes its
-# own new nets, and legalisation's moves get an incremental global route.
+# pin, so the global route stays valid. With sizing, each move routed the
+# cell's nets again, and the worst slack swung between -50 and -210 ps over
+# 690 moves; with buffering and cloning as well, between -260 and -506 ps
+# over 380. Swaps made through the database instead of the resizer left the
+# parasitics inconsistent for every later estimate (EST-0104). The clock
+# tree's cells are held: unheld, the swaps took its buffers and clock gates
+# to SLVT and moved the tree's arrivals.
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend tree_cells [$iterm getInst]
+    }
+  }
+}
+utl::info FLW 177 "[llength $tree_cells] clock tree cells held"
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 80 -repair_tns 100 -sequence "vt_swap" -verbose
 set_dont_use $slvt_cells
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -77,13 +101,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 176 [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-report_stage_timing 8_groute_setup_repair {SS FF}
-repair_timing -hold -hold_margin 15 -verbose
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/8_groute_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing 8_groute {SS FF}
