@@ -340,3 +340,39 @@ measured rise over the first pass is about 0.4% on VDD. The worst VDD cell sits 
 from the north edge, which suggests rail ends beyond the last fed via at the edge; that has not been checked. The
 grid is built before placement, so a denser grid at the edges or a full via set where the global route has room
 needs the tile placed and routed again. It stands in signoff/pending (smx_tile:ir).
+
+Repair before the route (build/tile-s10)
+========================================
+
+The misses that tile-s9's sign-off left (setup -154.3 ps after the swaps, hold -40.3 ps, the DSP input's gate
+enable behind an INVx1) could not be repaired after the route without stalling the router, so the repair moved to
+the global-route stage, from tile-s9's clock-tree database (``build/tile-s10``, 8 threads). Each trial ran the stage
+from the tree; the stage's first global route takes about 30 minutes of its 60 rerouting rounds.
+
+.. code-block:: text
+
+   trial  repair                                              result
+   1      resizer after the global route, every move          worst slack swung between -260 and -506 ps over 380
+          (buffer, clone, size, swap)                         moves (each move routed its nets again); stopped
+   2      nets over 60 um buffered on global-route RC         no end of the first pass in 25 minutes; stopped
+   3      nets over 60 um buffered on placement RC, before    425 nets, 455 buffers, in a minute; global route with
+          the global route (also in 4 to 6)                   no overflow, setup -154.3 ps (was -187.0), hold -53.8 /
+                                                              -50.5 ps at SS / FF (was -34.8 / -41.2)
+          then SLVT swaps through the database                2,904 cells, 3,112 of 28,218 SLVT (11.0%): +34.4 ps at
+                                                              SS; the next parasitics estimate stopped the stage
+                                                              with EST-0104 (inconsistent parasitics state)
+   4      as 3, the same swaps, the estimate moved outside    the same EST-0104
+          the incremental route
+   5      as 3, then the resizer's swaps and sizing           worst slack swung between -50 and -210 ps over 690
+                                                              moves; stopped
+   6      as 3, then the resizer's swaps alone, hold          4,391 SLVT (15.6%), setup -32.3 ps after the swaps;
+          repair, legalisation, an incremental route          after the hold repair and the incremental route setup
+                                                              -279.7 ps, hold -1.7 / -32.7 ps
+
+In trial 6 the swaps had taken the tree's own buffers and clock gates to SLVT (``clkbuf_0_clk``,
+``u_issue.u_payload_gate.u_icg``), so the payload registers' clock came earlier still, and after legalisation
+moved the cells around the new hold buffers, the incremental route lengthened the select wires again (219.7 ps in
+the wire into ``_29901_`` on the worst path). The route that started from it was stopped. The stage now repairs
+hold before the global route, on placement parasitics with a 40 ps margin (placement read hold 25 to 45 ps better
+than the global route in tile-s9 and tile-s10), so that no cell moves after the global route, and the swaps on the
+global route hold the tree's cells.

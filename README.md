@@ -16,14 +16,16 @@ M3 short between VDD and a queue entry's clock leaf at a strap's via stack), and
 SLVT. Its sign-off reads setup -154.3 ps at SS, hold -40.3 ps, one LVS short, 184 slew pins at SS and a DRC with no
 marker beyond a stock block's; its static IR drop is 0.686% on VDD against its 0.4% share. The tile's repair is
 moving before its route: nets over 60 um are buffered before the global route, and SLVT swaps and hold repair run
-on the global route's parasitics (not routed yet). The top's third ECO pass (build/top-s7, on tile-s9's views) put
+on the global route's parasitics; seven trials of that stage (build/tile-s10, runs/tile_closure.rst) have not yet
+given a database worth routing, and tile-s9 is still the routed tile. The top's third ECO pass (build/top-s7, on tile-s9's views) put
 repeaters on the clock split's long legs and repaired slew with a margin, then routed the whole top again to one
 violation (M2 spacing of a pin's access to the keep-out's edge). Its sign-off reads setup -53.8 ps at SS (the DSP
 request valid into the tiles' request clock gate, a tile-side fix), -16.3 ps in `bist`, hold -15.1 ps at FF and
--42.1 ps in `shift` (both on one ring-node register behind the repeaters), 16 slew pins at SS, LVS and parasitics
+-42.1 ps in `shift` (both on one ring-node register behind the repeaters), 16 slew pins at SS, LVS, parasitics, clocks and DRC
 passing every item, and a static IR drop of 1.573% (VDD) within the top's 2% share. Every tile placement is within
 3% at 1.25 x peak (worst 2.07%). The final netlists (build/top-s7b with tile-s9) pass the scan shift through every
-chain, the four-state simulations and BIST on all 16 banks. Every miss stands in signoff/pending with its figure. The specification is
+chain, the four-state simulations and BIST on all 16 banks, and `make handoff` builds every view from them.
+Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the placed tile is at the specification's 58%, and
