@@ -372,7 +372,11 @@ from the tree; the stage's first global route takes about 30 minutes of its 60 r
 In trial 6 the swaps had taken the tree's own buffers and clock gates to SLVT (``clkbuf_0_clk``,
 ``u_issue.u_payload_gate.u_icg``), so the payload registers' clock came earlier still, and after legalisation
 moved the cells around the new hold buffers, the incremental route lengthened the select wires again (219.7 ps in
-the wire into ``_29901_`` on the worst path). The route that started from it was stopped. The stage now repairs
-hold before the global route, on placement parasitics with a 40 ps margin (placement read hold 25 to 45 ps better
-than the global route in tile-s9 and tile-s10), so that no cell moves after the global route, and the swaps on the
-global route hold the tree's cells.
+the wire into ``_29901_`` on the worst path). The route that started from it was stopped.
+
+A seventh trial repaired hold before the global route, on placement parasitics with a 40 ps margin (placement had
+read hold 25 to 45 ps better than the global route in tile-s9 and tile-s10), so that no cell would move after the
+global route: the repair found 7,808 endpoints under the margin and stopped at the resizer's buffer limit after
+5,829 buffers (RSZ-0060). The eighth trial, the stage as it stands, buffers the long nets, routes globally, swaps to
+SLVT with the tree's cells held, writes that database (``8_groute_swapped.odb``, routable as it is, since a swap
+moves no pin), and then repairs hold on the global route's parasitics with an incremental route after it.

@@ -29,23 +29,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# long nets and hold
+# long nets
 # The worst routed paths of tile-s9 lost 150 to 190 ps each in the wire of
 # a select net that spans the queue on M2 and M3 (29 loads, 53 fF). Every
 # net longer than 60 um is buffered before the route, on placement
 # parasitics: on the global route's, the same repair had not finished its
-# first pass after 25 minutes. Hold is repaired here too, before the global
-# route, so that no cell moves after it: repaired on the global route's
-# parasitics, with the moves legalised and routed again incrementally, the
-# tile went from -32.3 to -279.7 ps of setup at SS (build/tile-s10, third
-# trial). Placement parasitics read hold 25 to 45 ps better than the global
-# route did (tile-s9, tile-s10), so the margin is 40 ps at FF.
+# first pass after 25 minutes.
 estimate_parasitics -placement
 repair_design -max_wire_length 60
-repair_timing -hold -hold_margin 40 -verbose
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 
 # global route
 # With the grid's strap vias thinned, a few gcell edges were left one track
@@ -101,6 +94,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 176 [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_stage_timing 8_groute_setup_repair {SS FF}
+write_db $::env(TILE_BUILD)/8_groute_swapped.odb
+
+# hold
+# Repaired on the global route's parasitics at FF with 15 ps of margin,
+# since a repair with new cells after the route stalled the router (tile-s9:
+# -40.3 ps after the route). Before the global route, on placement
+# parasitics with a 40 ps margin, the repair reached its limit of buffers
+# (5,829 on 7,808 endpoints). The resizer routes its own new nets, and
+# legalisation's moves get an incremental global route.
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/8_groute_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing 8_groute {SS FF}
