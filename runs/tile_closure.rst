@@ -377,6 +377,22 @@ the wire into ``_29901_`` on the worst path). The route that started from it was
 A seventh trial repaired hold before the global route, on placement parasitics with a 40 ps margin (placement had
 read hold 25 to 45 ps better than the global route in tile-s9 and tile-s10), so that no cell would move after the
 global route: the repair found 7,808 endpoints under the margin and stopped at the resizer's buffer limit after
-5,829 buffers (RSZ-0060). The eighth trial, the stage as it stands, buffers the long nets, routes globally, swaps to
-SLVT with the tree's cells held, writes that database (``8_groute_swapped.odb``, routable as it is, since a swap
-moves no pin), and then repairs hold on the global route's parasitics with an incremental route after it.
+5,829 buffers (RSZ-0060). The eighth trial buffered the long nets, routed globally, swapped to SLVT with the tree's cells held, wrote that
+database, and then repaired hold on the global route's parasitics with an incremental route after it (3,352 s):
+
+.. code-block:: text
+
+   step                                       setup WNS / TNS at SS     hold WNS at SS / FF
+   first global route (455 long-net buffers)  -154.3 / -9,898           -53.8 / -50.5
+   SLVT swaps, tree held (4,383 of 28,218     -4.8 / -5.9               -53.8 / -50.5
+   cells SLVT, 15.5%)
+   hold repair (1,354 endpoints), legalised,  -198.6 / -12,711          -29.4 / -41.6
+   incremental route
+
+The swaps alone bring the global route within 5 ps of an 80 ps margin. The hold step undoes it: legalisation around
+the hold buffers raised the placement's wire length by 2%, and the incremental route lengthened the select wires
+again. The stage now stops after the swaps and leaves hold unrepaired; its database is the eighth trial's state
+after the swaps (``build/tile-s10/8_groute.odb``, the same state as the ``8_groute_swapped.odb`` that the trial
+wrote, with the stage's stamp for the script as committed). It has not been routed. Hold (-53.8 ps at SS and
+-50.5 ps at FF on global-route parasitics) needs a repair that moves nothing after the global route, and the DSP
+input's gate enable still needs its larger inverter.

@@ -94,23 +94,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 176 [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-report_stage_timing 8_groute_setup_repair {SS FF}
-write_db $::env(TILE_BUILD)/8_groute_swapped.odb
 
 # hold
-# Repaired on the global route's parasitics at FF with 15 ps of margin,
-# since a repair with new cells after the route stalled the router (tile-s9:
-# -40.3 ps after the route). Before the global route, on placement
-# parasitics with a 40 ps margin, the repair reached its limit of buffers
-# (5,829 on 7,808 endpoints). The resizer routes its own new nets, and
-# legalisation's moves get an incremental global route.
-repair_timing -hold -hold_margin 15 -verbose
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/8_groute_repair.rpt
-
+# Hold is not repaired in this stage yet. Repaired here on the global
+# route's parasitics (15 ps of margin at FF), with the moves legalised and
+# routed again incrementally, the repair took setup from -4.8 to -198.6 ps
+# at SS, and legalisation raised the placement's wire length by 2%
+# (build/tile-s10, eighth trial); with a 40 ps margin on placement
+# parasitics before the global route, it reached the resizer's buffer limit
+# at 5,829 buffers.
 estimate_parasitics -global_routing
 report_stage_timing 8_groute {SS FF}
 report_clock_skew -setup -digits 1

@@ -16,8 +16,10 @@ M3 short between VDD and a queue entry's clock leaf at a strap's via stack), and
 SLVT. Its sign-off reads setup -154.3 ps at SS, hold -40.3 ps, one LVS short, 184 slew pins at SS and a DRC with no
 marker beyond a stock block's; its static IR drop is 0.686% on VDD against its 0.4% share. The tile's repair is
 moving before its route: nets over 60 um are buffered before the global route, and SLVT swaps and hold repair run
-on the global route's parasitics; eight trials of that stage (build/tile-s10, runs/tile_closure.rst) have not yet
-given a database worth routing, and tile-s9 is still the routed tile. The top's third ECO pass (build/top-s7, on tile-s9's views) put
+on the global route's parasitics. After eight trials (build/tile-s10, runs/tile_closure.rst) the swaps with the
+clock tree held bring the tile's global route from -154.3 to -4.8 ps of setup against an 80 ps margin, but hold
+repair there undid it, so hold is left open; that database is not routed yet, and tile-s9 is still the routed
+tile. The top's third ECO pass (build/top-s7, on tile-s9's views) put
 repeaters on the clock split's long legs and repaired slew with a margin, then routed the whole top again to one
 violation (M2 spacing of a pin's access to the keep-out's edge). Its sign-off reads setup -53.8 ps at SS (the DSP
 request valid into the tiles' request clock gate, a tile-side fix), -16.3 ps in `bist`, hold -15.1 ps at FF and
