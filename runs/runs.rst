@@ -370,6 +370,16 @@ before the clock tree.
      - 1 (router and routing check, M2 spacing at the keep-out's east edge)
      - LVS, parasitics, clocks and DRC pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% (pass)
      - top_closure.rst
+   * - tile-s10: repair on the global route, eight trials from tile-s9's tree
+     - smx_tile
+     - global route (long nets buffered, SLVT swaps with the tree held); not routed
+     - -4.8 (global route)
+     - -6
+     - -53.8 (SS), -50.5 (FF), not repaired
+     - 0
+     - not run
+     - 4,383 of 28,218 cells SLVT; hold repair there took setup to -198.6
+     - tile_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
