@@ -4,6 +4,22 @@ source $::env(FLOW_COMMON)/asap7.tcl
 read_db $::env(TILE_BUILD)/8_groute.odb
 set reports $::env(TILE_BUILD)/reports
 
+# legalisation
+# The resizer's setup repair on the global route's parasitics sized 80
+# cells up besides its SLVT swaps, and 26 of them overlapped a neighbour
+# (build/tile-s10). They are legalised here inside an incremental global
+# route, so that the nets of the moved cells get new guides: 8.3 um of
+# displacement in all, 29 nets routed again, no overflow, and setup at SS
+# on the global route's parasitics from -4.8 to -7.5 ps (trial on the same
+# database).
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -verbose
+check_placement -verbose
+
 # decap and fill
 # Decap goes in ahead of detailed routing, since decap cells placed after
 # it can break spacing to the wires. The rest of the rows get plain fill.
