@@ -334,6 +334,56 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
 repair_design {*}$design_margins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# cells at the keep-out's east and west edges
+# The route's last violation on the top was M2 spacing between the pin of a
+# cell that abuts the keep-out and the keep-out's obstruction: at its west
+# edge after the second pass (build/top-s6), at its east edge after the
+# third (build/top-s7). Every cell within the halo of those edges moves out
+# of it, and the halo is blocked while the moved cells are legalised. The
+# keep-out is the block's M1 obstruction; its north and south edges have no
+# rows beside them.
+set halo_blockages {}
+if {[info exists ::env(ECO_KEEPOUT_HALO)]} {
+  set halo [expr {round($::env(ECO_KEEPOUT_HALO) * [$block getDbUnitsPerMicron])}]
+  set keepouts {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $keepouts] == 0} {
+    utl::error FLW 178 "no keep-out obstruction on M1"
+  }
+  set moved 0
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    set strips [list west [list [expr {$x1 - $halo}] $y1 $x1 $y2] east [list $x2 $y1 [expr {$x2 + $halo}] $y2]]
+    foreach {side strip} $strips {
+      lassign $strip sx1 sy1 sx2 sy2
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] <= $sx1 || [$box xMin] >= $sx2 || [$box yMax] <= $sy1 || [$box yMin] >= $sy2} {
+          continue
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        if {$side eq "west"} {
+          set x [expr {$sx1 - $width}]
+        } else {
+          set x $sx2
+        }
+        $inst setLocation $x [$box yMin]
+        incr moved
+      }
+      lappend halo_blockages [odb::dbBlockage_create $block {*}$strip]
+    }
+  }
+  utl::info FLW 179 "$moved cells moved out of the keep-out's $::env(ECO_KEEPOUT_HALO) um halo"
+}
+
 # legalisation of the new, resized and moved cells only
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -348,6 +398,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach blockage $halo_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 # wires of every net whose pins changed or moved

@@ -153,9 +153,29 @@ top-eco3: top-eco2
 	$(TOP_STAGE) $(TOP_BUILD)/8_eco3.odb $(TOP_BUILD)/8_eco2.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
 	  $(TOP_ECO3) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco3.log flow/common/eco.tcl
 
+# A fourth pass on the third one's routing. The third route's last violation
+# was M2 spacing from a pin of a cell that abutted the keep-out to the
+# keep-out's obstruction, so the cells within 0.5 um of its east and west
+# edges move out. The third pass's hold repair read no parasitics for the
+# clock nets that its split had just made, and left the ring node's
+# registers, whose clock comes behind the split's repeaters, missing hold in
+# shift by 42.1 ps at FF; this pass repairs hold on the extracted third
+# route, whose every clock net is annotated. Its 284 hold buffers, 14 slew
+# buffers and 89 moved cells touched 3,409 nets. Routing only those left
+# 18,842 violations after its first round (build/top-s8; the machine ran out
+# of memory in the second), and the second pass's route of its touched nets
+# had stalled at 320, so the top is routed again as a whole.
+TOP_ECO4 = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_eco3.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco4.odb ECO_STAGE=8_eco4 \
+  ECO_KEEPOUT_HALO=0.5 ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_REROUTE=all
+
+.PHONY: top-eco4
+top-eco4: top-eco3
+	$(TOP_STAGE) $(TOP_BUILD)/8_eco4.odb $(TOP_BUILD)/8_eco3.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
+	  $(TOP_ECO4) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco4.log flow/common/eco.tcl
+
 .PHONY: top-final
-top-final: top-eco3
-	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco3.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
+top-final: top-eco4
+	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco4.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/9_final.log flow/smx_top/final.tcl
 
 # GDS: the cells', the tile's and the routed top's. The tech file names its
