@@ -396,3 +396,59 @@ after the swaps (``build/tile-s10/8_groute.odb``, the same state as the ``8_grou
 wrote, with the stage's stamp for the script as committed). It has not been routed. Hold (-53.8 ps at SS and
 -50.5 ps at FF on global-route parasitics) needs a repair that moves nothing after the global route, and the DSP
 input's gate enable still needs its larger inverter.
+
+Route of the repaired global route (build/tile-s10)
+===================================================
+
+The route stage on the eighth trial's database stopped at once: ``check_placement`` after the fill found 26 cells
+overlapping a neighbour (DPL-0033). The resizer's setup repair with ``-sequence "vt_swap"`` had sized 80 cells up
+besides its 4,209 threshold swaps (RSZ-0051: "80 up, 0 up match, 0 down, 4209 VT"), and nothing legalised them. A
+trial on the same database (``global_route -start_incremental``, ``detailed_placement``, ``global_route
+-end_incremental``, 4 threads) moved cells by 8.3 um in all (at most 0.9 um), routed 29 nets again, left no
+overflowed edge, and took setup at SS on the global route's parasitics from -4.8 to -7.5 ps. The route stage now
+does that before its fill. The same legalisation read "delta HPWL 1%" for those 8.3 um, so the 2% of the eighth
+trial's legalisation does not measure its moves, and the setup that trial lost after its hold repair is not
+explained by legalisation.
+
+The detailed route (11 threads, 5,157 s for the stage) went from 40,240 violations after its first round to 91 after
+fifteen and 3 from the thirty-first to its 34-round cap: three M3 spacings to the supply at strap via stacks (``net5110`` and
+``_05504_`` to VSS, ``net5101`` to VDD), no short. The ECO stage (swaps alone) read on the extracted route and after
+its swaps:
+
+.. code-block:: text
+
+   step                                  setup WNS / TNS at SS   hold WNS at SS / FF   SLVT
+   extracted route                       -97.3 / -4,703           -63.1 / -51.0         4,383 of 28,218
+   787 SLVT swaps on failing paths       -69.3 / -1,871           -63.1 / -51.0         5,170 (18.3%)
+   paths from dsp_req_valid (150 ps)     no swap left             -                     -
+
+Against tile-s9 the extracted route lost 92 ps to the global route's estimate (tile-s9: 97 ps), where the stage's
+margin was 80 ps. The worst path, ``u_issue.issue_entry[16]`` to ``u_issue.issue_tag[1]``, is SLVT from end to
+end. Its launch register takes the plain-register tree, whose root has five delay buffers, and arrives at 374 ps;
+its capture register sits behind the payload clock gate and arrives at 298 ps, so the path loses 76 ps to skew
+before its 111 ps wire at ``place3005`` (7 loads) and a 134.6 ps slew at ``_25978_``.
+
+Sign-off of tile-s10
+--------------------
+
+``make tile-final TILE_BUILD=build/tile-s10 TILE_THREADS=4`` (ECO 110 s, final database 70 s, views about 30 s a
+corner), then ``signoff run signoff/smx_tile.toml -D build=build/tile-s10 --only
+parasitics,slack,clocks,electrical,routing,antenna,drc,lvs,power,ir -j 2 --out build/signoff-tile-s10``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 8 items passed        (only its pending row, which no longer has a miss)
+   PASS  power        4 of 4 items passed        (785 s)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  routing      4 of 5 items passed        3 M3 spacings to VDD and VSS at strap via stacks
+   OPEN  slack        34 of 45 items passed
+           setup/func/SS:  -69.3 ps, u_issue.issue_entry[16] to u_issue.issue_tag[1]; 79 of 12,047 endpoints, 1.871 ns
+           hold/func/SS:   -36.0 ps, xbar_rsp_data[3] to u_rob.return_data[3]; 68 endpoints (TT -34.0 ps, FF -35.6 ps)
+           hold/shift/SS:  -62.7 ps, scan_en to u_req_queue.g_row[8].g_column[26].g_order.i_first/SE; 199 endpoints
+                           (TT -53.8, FF -50.8 ps, 360 endpoints)
+   OPEN  electrical   10 of 19 items passed      slew: 131 pins at SS (worst _41049_/A2 427.7 ps), 1 at TT and FF
+   OPEN  ir           0 of 2 items passed        VDD 0.688% and VSS 0.538% at hold5962 (123.4, 62.4) um, against 0.4%
+
+Against tile-s9: setup -154.3 to -69.3 ps (TNS 8.837 to 1.871 ns), slew pins at SS 184 to 131, the LVS short gone
+(the three router markers are spacings), hold -40.3 to -36.0 ps in ``func`` at SS; hold in ``shift`` (scan_en at
+the tile's mean clock arrival into the scan enables) is -62.7 ps. IR is unchanged, since the grid is the same.
