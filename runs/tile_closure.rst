@@ -440,6 +440,8 @@ parasitics,slack,clocks,electrical,routing,antenna,drc,lvs,power,ir -j 2 --out b
    PASS  lvs          7 of 8 items passed        (only its pending row, which no longer has a miss)
    PASS  power        4 of 4 items passed        (785 s)
    PASS  parasitics   3 of 3 items passed
+   PASS  clocks       24 of 24 items passed      (1,652 s)
+   PASS  drc          3 of 3 items passed        (1,776 s)
    OPEN  routing      4 of 5 items passed        3 M3 spacings to VDD and VSS at strap via stacks
    OPEN  slack        34 of 45 items passed
            setup/func/SS:  -69.3 ps, u_issue.issue_entry[16] to u_issue.issue_tag[1]; 79 of 12,047 endpoints, 1.871 ns
