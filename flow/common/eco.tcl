@@ -35,6 +35,19 @@ foreach corner {SS FF} {
 }
 report_stage_timing ${stage}_before {SS FF} $build/reports
 
+# trunk of a clock tree (flow/common/path_repair.tcl)
+# The tree builder balanced the tile's plain-register tree against the
+# clock gates' branches on placement parasitics with five delay buffers
+# above its root. After the route its registers' clock came 76 ps after the
+# payload gate's branch, and the worst setup paths launch there and are
+# captured behind that gate (tile-s10). With the trunk in SLVT, setup at SS
+# went from -69.3 to -36.5 ps and hold did not move at SS or FF; with the
+# leaves as well, setup went back to -39.9 ps (trials on build/tile-s10).
+if {[info exists ::env(ECO_FAST_TRUNK)]} {
+  swap_clock_trunk $::env(ECO_FAST_TRUNK)
+  report_stage_timing ${stage}_trunk {SS FF} $build/reports
+}
+
 # setup by threshold swaps (flow/common/path_repair.tcl)
 # Setup repair by the resizer on the extracted parasitics crashed when it
 # buffered (signal 11 after RSZ-0075) and had not ended its first pass of

@@ -95,3 +95,91 @@ proc size_up_paths {label slack_target slew_limit args} {
   }
   utl::info FLW 168 "$resized cells resized on $label"
 }
+
+# trunk of one clock tree
+# The tree's root net gets its driver and the chain of single-load buffers
+# above it, and every buffer below it whose output reaches no register's
+# clock pin, swapped to SLVT. The leaves keep their threshold. Returns the
+# number of cells swapped.
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc swap_to_slvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin_name]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  return [expr {$twin ne "NULL" && [$inst swapMaster $twin]}]
+}
+
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc swap_clock_trunk {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 180 "no clock net $net_name"
+  }
+  set trunk {}
+  # the chain above the root net
+  set inst [net_driver $net]
+  while {$inst ne "NULL" && [is_buffer $inst]} {
+    lappend trunk $inst
+    set input [buffer_input_net $inst]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
+      break
+    }
+    set inst [net_driver $input]
+  }
+  # the buffers below it that drive no register
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_buffer $load]} {
+          continue
+        }
+        set output [$load findITerm Y]
+        set out_net [$output getNet]
+        set drives_register 0
+        foreach sink [$out_net getITerms] {
+          if {[$sink isInputSignal] && ![is_buffer [$sink getInst]]} {
+            set drives_register 1
+          }
+        }
+        if {!$drives_register} {
+          lappend trunk $load
+          lappend next $out_net
+        }
+      }
+    }
+    set nets $next
+  }
+  set swapped 0
+  foreach inst $trunk {
+    if {[swap_to_slvt $inst]} {
+      incr swapped
+    }
+  }
+  utl::info FLW 181 "[llength $trunk] cells on the trunk of $net_name, $swapped swapped to SLVT: [lmap inst $trunk {$inst getName}]"
+  return $swapped
+}
