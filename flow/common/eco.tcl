@@ -35,17 +35,24 @@ foreach corner {SS FF} {
 }
 report_stage_timing ${stage}_before {SS FF} $build/reports
 
-# trunk of a clock tree (flow/common/path_repair.tcl)
-# The tree builder balanced the tile's plain-register tree against the
-# clock gates' branches on placement parasitics with five delay buffers
-# above its root. After the route its registers' clock came 76 ps after the
-# payload gate's branch, and the worst setup paths launch there and are
-# captured behind that gate (tile-s10). With the trunk in SLVT, setup at SS
-# went from -69.3 to -36.5 ps and hold did not move at SS or FF; with the
-# leaves as well, setup went back to -39.9 ps (trials on build/tile-s10).
-if {[info exists ::env(ECO_FAST_TRUNK)]} {
-  swap_clock_trunk $::env(ECO_FAST_TRUNK)
-  report_stage_timing ${stage}_trunk {SS FF} $build/reports
+# trunks of clock trees (flow/common/path_repair.tcl)
+# The tree builder balanced the tile's trees on placement parasitics, and
+# after the route two of them came out of step (tile-s10). The plain-register
+# tree, with five delay buffers above its root, clocked its registers 76 ps
+# after the payload gate's branch, where the worst setup paths launched from
+# it are captured; with its trunk in SLVT, setup at SS went from -69.3 to
+# -40.8 ps and hold did not move (tile-s10b). The return gate's branch
+# clocked the return registers about 50 ps after the tile's mean arrival,
+# against which the crossbar's response data is budgeted, and hold there
+# missed by 33.6 ps at SS and 32.0 ps at FF; with that gate, the delay buffer
+# above it and its trunk in SLVT, 1.5 and -20.6 ps, setup unchanged (trial on
+# tile-s10b). Its leaves as well gained 6 ps at SS and 2 ps at FF for 53 ps
+# of setup TNS, so they stay.
+if {[info exists ::env(ECO_FAST_TRUNKS)]} {
+  foreach net_name $::env(ECO_FAST_TRUNKS) {
+    swap_clock_trunk $net_name
+  }
+  report_stage_timing ${stage}_trunks {SS FF} $build/reports
 }
 
 # setup by threshold swaps (flow/common/path_repair.tcl)

@@ -98,25 +98,31 @@ proc size_up_paths {label slack_target slew_limit args} {
 
 # trunk of one clock tree
 # The tree's root net gets its driver and the chain of single-load buffers
-# above it, and every buffer below it whose output reaches no register's
-# clock pin, swapped to SLVT. The leaves keep their threshold. Returns the
-# number of cells swapped.
+# and clock gates above it, and every buffer below it whose output reaches
+# no register's clock pin, swapped to SLVT. The leaves keep their threshold.
+# Returns the number of cells swapped.
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
 proc swap_to_slvt {inst} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin_name]} {
+  if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin_name]} {
     return 0
   }
   set twin [[ord::get_db] findMaster $twin_name]
   return [expr {$twin ne "NULL" && [$inst swapMaster $twin]}]
 }
 
-proc buffer_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+# the clock input of a clock gate, the input of a buffer
+proc clock_input_net {inst} {
+  foreach pin {CLK A} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       return [$iterm getNet]
     }
   }
@@ -140,9 +146,9 @@ proc swap_clock_trunk {net_name} {
   set trunk {}
   # the chain above the root net
   set inst [net_driver $net]
-  while {$inst ne "NULL" && [is_buffer $inst]} {
+  while {$inst ne "NULL" && ([is_buffer $inst] || [is_clock_gate $inst])} {
     lappend trunk $inst
-    set input [buffer_input_net $inst]
+    set input [clock_input_net $inst]
     if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
       break
     }
@@ -158,8 +164,7 @@ proc swap_clock_trunk {net_name} {
         if {![$iterm isInputSignal] || ![is_buffer $load]} {
           continue
         }
-        set output [$load findITerm Y]
-        set out_net [$output getNet]
+        set out_net [[$load findITerm Y] getNet]
         set drives_register 0
         foreach sink [$out_net getITerms] {
           if {[$sink isInputSignal] && ![is_buffer [$sink getInst]]} {

@@ -109,12 +109,13 @@ tile-route: tile-groute
 # pin, so no net is routed again. Repair with new or larger cells and a
 # reroute of the touched nets stalled at 20,551 violations (tile-s9). The top
 # missed setup by up to 95 ps on dsp_req_valid, so its paths in the tile take
-# SLVT up to 150 ps of slack. The plain-register tree's trunk goes to SLVT
-# first, since after the route it came late against the gated branches.
+# SLVT up to 150 ps of slack. The trunks of the plain-register tree and of
+# the return gate's branch go to SLVT first, since after the route both came
+# late against the rest of the tree.
 TILE_ECO = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BUILD)/8_route.odb \
   ECO_OUTPUT=$(TILE_BUILD)/8_eco.odb ECO_SDC=$(TILE_SDC) ECO_BUILD=$(TILE_BUILD) ECO_STAGE=8_eco \
   ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=10 ECO_SETUP_SLVT=1 \
-  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_REROUTE=none ECO_FAST_TRUNK=clk_regs
+  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_REROUTE=none ECO_FAST_TRUNKS='clk_regs u_rob.return_clk'
 
 .PHONY: tile-eco
 tile-eco: tile-route
