@@ -454,3 +454,45 @@ parasitics,slack,clocks,electrical,routing,antenna,drc,lvs,power,ir -j 2 --out b
 Against tile-s9: setup -154.3 to -69.3 ps (TNS 8.837 to 1.871 ns), slew pins at SS 184 to 131, the LVS short gone
 (the three router markers are spacings), hold -40.3 to -36.0 ps in ``func`` at SS; hold in ``shift`` (scan_en at
 the tile's mean clock arrival into the scan enables) is -62.7 ps. IR is unchanged, since the grid is the same.
+
+Clock-tree trunks in SLVT (build/tile-s10b, tile-s10c)
+=====================================================
+
+Both misses left by tile-s10 come from the tree's balance after the route. The tree builder balanced the plain
+registers' tree (root net ``clk_regs``, five delay buffers above its root) against the clock gates' branches on
+placement parasitics; after the route, that tree's registers clocked 76 ps after the payload gate's registers, where
+the worst setup paths end, and the return gate's branch clocked the return registers about 50 ps after the tile's
+mean arrival, against which the crossbar's response data is budgeted. Trials on tile-s10's final database (swaps
+through the database, STA on the final SPEF, nothing written):
+
+.. code-block:: text
+
+   cells to SLVT (after tile-s10's path swaps)                 setup WNS / TNS at SS   hold SS / FF (func, xbar)
+   none                                                         -69.3 / -1,871          -33.6 / -32.0
+   the five delay buffers above clk_regs                        -50.0 / -669            unchanged
+   and clk_regs's driver, its root buffer                       -40.7 / -430            unchanged
+   and its four second-level buffers                            -36.5 / -407            unchanged
+   and its 39 leaves                                            -39.9 / -554            unchanged
+   (on tile-s10b) the return gate's trunk and delay buffer      -40.8 / -259            -11.9 / -25.4
+   and the return gate itself                                   -40.8 / -265            +1.5 / -20.6
+   and its leaves                                               -40.8 / -318            +7.6 / -18.6
+
+The ECO stage now swaps, before its path swaps, the trunk of each tree it is given (``ECO_FAST_TRUNKS``, the tile's
+``clk_regs`` and ``u_rob.return_clk``): the root net's driver and the chain of single-load buffers and clock gates
+above it, and every buffer below it whose output reaches no register. The leaves stay. On ``clk_regs`` that is eight
+cells (three of the four second-level buffers also drive registers, so one of them counts); on the return branch,
+the gate and five buffers (the delay buffer above the gate drives other loads as well, so it stays).
+
+``make tile-final`` on tile-s10's routed database, then ``signoff run signoff/smx_tile.toml --only
+parasitics,slack,clocks,electrical,lvs -j 3``:
+
+.. code-block:: text
+
+   build        trunks swapped            setup at SS            hold func SS / TT / FF        hold shift SS / FF
+   tile-s10     none                      -69.3 ps, 79 ends      -36.0 / -34.0 / -35.6 ps      -62.7 / -50.8 ps
+   tile-s10b    clk_regs                  -40.8 ps, 27 ends      -38.1 / -35.0 / -36.4 ps      -62.8 / -50.9 ps
+   tile-s10c    clk_regs, return branch   -40.8 ps, 27 ends      -9.0 / -22.7 / -31.7 ps       -62.8 / -50.9 ps
+
+In tile-s10c the worst hold in ``func`` is a scan link inside a queue entry (``g_entry[9].addr[11]`` to
+``g_entry[9].tag[1]``/SI, 80 endpoints at FF), and in ``shift`` scan_en into the queue's scan enables (115 endpoints
+at SS, 317 at FF). Neither is reached by the trunks. Slew is 129 pins at SS. LVS and parasitics pass.
