@@ -380,6 +380,46 @@ before the clock tree.
      - not run
      - 4,383 of 28,218 cells SLVT; hold repair there took setup to -198.6
      - tile_closure.rst
+   * - tile-s10: route of that global route (legalised first), swaps-only ECO, sign-off items
+     - smx_tile
+     - detailed route (34 rounds), ECO, views; sign-off of parasitics, slack, clocks, electrical, routing, drc, lvs, power, ir
+     - -69.3
+     - -1,871
+     - -36.0 (SS), -35.6 (FF) func; -62.7 (SS) shift
+     - 0
+     - 3 M3 spacings to the supply; DRC and LVS pass
+     - 5,170 of 28,218 cells SLVT; IR 0.688% VDD
+     - tile_closure.rst
+   * - tile-s10b and s10c: trunks of the plain-register tree and of the return gate's branch in SLVT
+     - smx_tile
+     - ECO, views; sign-off of parasitics, slack, clocks, electrical, lvs
+     - -40.8
+     - -259
+     - -9.0 (SS), -31.7 (FF) func; -62.8 (SS) shift (s10c)
+     - 0
+     - as tile-s10; LVS passes
+     - 5,078 of 28,218 cells SLVT
+     - tile_closure.rst
+   * - tile-s11: every strap feeds every rail
+     - smx_tile
+     - global route (stopped after its first route)
+     - -207.1 (global route)
+     - -16,474
+     - -33.2 (SS), -45.4 (FF)
+     - 406 (303 on M4), all but 20 between x = 50 and 90 um
+     - not run
+     - from the floorplan again, same synthesis
+     - tile_closure.rst
+   * - tile-s12: strap vias thinned only between x = 50 and 90 um
+     - smx_tile
+     - global route
+     - -199.1 (first global route)
+     - -17,997
+     - -46.8 (SS), -61.1 (FF)
+     - 4 (1 on M2, 3 on M4), one gcell column at x = 82 um
+     - not run
+     - trial IR at a vectorless 18 mW on the tree's database: 0.71% VDD against 1.48% on tile-s10's grid
+     - tile_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

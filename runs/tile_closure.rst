@@ -496,3 +496,33 @@ parasitics,slack,clocks,electrical,lvs -j 3``:
 In tile-s10c the worst hold in ``func`` is a scan link inside a queue entry (``g_entry[9].addr[11]`` to
 ``g_entry[9].tag[1]``/SI, 80 endpoints at FF), and in ``shift`` scan_en into the queue's scan enables (115 endpoints
 at SS, 317 at FF). Neither is reached by the trunks. Slew is 129 pins at SS. LVS and parasitics pass.
+
+Strap vias and static IR (build/tile-s11, tile-s12)
+===================================================
+
+tile-s10's drop (0.688% on VDD, 0.538% on VSS at the workload's power) is the thinned grid's: its worst cells sit at
+the north-east corner, 3.3 um beyond the last VDD strap (x = 120.3 um) on a rail that strap may not feed, and in
+tile-s9 under two large buffers at x = 39 um midway between fed vias, while the average drop was 0.08%. Inside the
+queue's centre band, x = 50 to 90 um, tile-s9's worst was 0.41% (VDD) and 0.42% (VSS).
+
+Two grids were taken from the floorplan through the global-route stage with the same synthesis (4 threads):
+
+.. code-block:: text
+
+   grid                                   first global route        after 60 rounds              setup / hold at SS
+   every strap feeds every rail (s11)     -                         406 edges (303 on M4)        -207.1 / -33.2 ps
+   thinned only for x = 50 to 90 um (s12) -                         4 edges (1 on M2, 3 on M4)   -199.1 / -46.8 ps
+
+All but 20 of tile-s11's overflowed edges lay between x = 50 and 90 um, which set the band; tile-s12's four are one
+track over each, in one gcell column at x = 82 um, beside the strap pair at 82.3 and 82.5 um. A static drop of both
+tree databases at the same vectorless activity (OpenROAD's ``analyze_power_grid`` on placement parasitics, 18 mW,
+twice the workload's; a comparison between grids, not a sign-off figure) reads:
+
+.. code-block:: text
+
+   grid                     VDD      VSS
+   tile-s10 (thinned)       1.48%    1.38%
+   tile-s12 (band)          0.71%    0.65%
+
+Scaled to the workload's 9.09 mW that is about 0.36% and 0.33% for tile-s12 against the 0.4% share, an estimate
+until sign-off's IR check runs on a routed tile-s12. The grid script now thins only the band.
