@@ -44,13 +44,21 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
-# thinned strap vias
-# Each M2-to-M5 via stack puts an M4 pad across a horizontal track, and with
-# a stack at every rail under every strap pair the straps' gcell columns held
-# 417 of the 459 overflowed gcells of the tile's global route. Each strap
-# keeps the stacks to every other rail of its net, offset by one rail from
-# its neighbour, so that every rail is still fed every 10.8 um.
-proc thin_strap_vias {core strap_offset strap_pitch row_height} {
+# strap vias
+# Each M2-to-M5 via stack puts an M4 pad across a horizontal track. With a
+# stack at every rail under every strap pair, the global route of the tile
+# overflowed 406 gcell edges (303 on M4) after 60 rounds, all but 20 of them
+# between x = 50 and 90 um, in the queue's centre (build/tile-s11). With the
+# stacks thinned everywhere to every other rail of each strap's net, offset
+# by one rail from the neighbouring strap, the route had no overflow, but a
+# rail fed only every 10.8 um gave the routed tile-s9 a static drop of 0.686%
+# on VDD and 0.563% on VSS against the tile's 0.4% share, worst at its
+# north-east corner beyond the last VDD strap and under two large buffers at
+# x = 39 um; inside the band the worst was 0.42%. So only the straps in that
+# band are thinned, and every other strap feeds every rail.
+set band_west 50.0
+set band_east 90.0
+proc thin_strap_vias {core strap_offset strap_pitch row_height band_west band_east} {
   set removed 0
   foreach net_name {VDD VSS} {
     set net [[ord::get_db_block] findNet $net_name]
@@ -68,7 +76,11 @@ proc thin_strap_vias {core strap_offset strap_pitch row_height} {
         if {$layer ni {M2 M3 M4} || (![$box isVia] && $layer eq "M2")} {
           continue
         }
-        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin] - $strap_offset}]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre_x < $band_west || $centre_x > $band_east} {
+          continue
+        }
+        set x [expr {$centre_x - [$core xMin] - $strap_offset}]
         set y [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]
         set strap [expr {int(floor(double($x) / $strap_pitch))}]
         set rail [expr {int(round(double($y) / $row_height)) / 2}]
@@ -79,12 +91,13 @@ proc thin_strap_vias {core strap_offset strap_pitch row_height} {
       }
     }
   }
-  utl::info FLW 15 "$removed strap vias and pads on M2 to M4 removed"
+  utl::info FLW 15 "$removed strap vias and pads on M2 to M4 removed between x = [ord::dbu_to_microns $band_west] and [ord::dbu_to_microns $band_east] um"
 }
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 thin_strap_vias $core [expr {round(0.3 * $dbu)}] [expr {round(5.4 * $dbu)}] \
-  [[[lindex [$block getRows] 0] getSite] getHeight]
+  [[[lindex [$block getRows] 0] getSite] getHeight] \
+  [expr {round($band_west * $dbu)}] [expr {round($band_east * $dbu)}]
 
 check_power_grid -net VDD
 check_power_grid -net VSS
