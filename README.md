@@ -11,20 +11,23 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 
 The design is not signed off. Both levels went through a first full pass to GDS and a `signoff run` each, and the
 closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The
-tile (build/tile-s9) routes from a global route with no overflowed edge to one router violation in its 34 rounds (an
-M3 short between VDD and a queue entry's clock leaf at a strap's via stack), and its ECO stage swaps failing paths to
-SLVT. Its sign-off reads setup -154.3 ps at SS, hold -40.3 ps, one LVS short, 184 slew pins at SS and a DRC with no
-marker beyond a stock block's; its static IR drop is 0.686% on VDD against its 0.4% share. The tile's repair is
-moving before its route: nets over 60 um are buffered before the global route, and SLVT swaps and hold repair run
-on the global route's parasitics. After eight trials (build/tile-s10, runs/tile_closure.rst) the swaps with the
-clock tree held bring the tile's global route from -154.3 to -4.8 ps of setup against an 80 ps margin, but hold
-repair there undid it, so hold is left open; that database is not routed yet, and tile-s9 is still the routed
-tile. The top's third ECO pass (build/top-s7, on tile-s9's views) put
+tile's repair now runs before its route: nets over 60 um are buffered before the global route, failing paths take
+SLVT on the global route's parasitics with the clock tree held, and the route stage legalises the few cells that
+repair sized up. The latest routed tile (build/tile-s10c) routes to three M3 spacings to the supply (no short), and
+its ECO stage swaps to SLVT the trunks of the two clock trees that the route left late (the plain registers' tree and
+the return gate's branch) and then the failing paths. Its sign-off reads setup -40.8 ps at SS on 27 endpoints (the
+first routed tile: -255.9 ps), hold -9.0 ps at SS and -31.7 ps at FF in `func` (scan links inside the queue) and
+-62.8 ps in `shift` (scan_en into the queue's scan enables), 129 slew pins at SS, LVS, parasitics, clocks and DRC
+passing, and a static IR drop of 0.688% on VDD against its 0.4% share on the thinned grid. The grid now thins its
+strap vias only across the queue's centre band (build/tile-s12: 4 global-route edges one track over, and half the
+drop of the thinned grid in a trial at a vectorless activity); that tile is not routed yet. The top's third ECO pass
+(build/top-s7, on tile-s9's views) put
 repeaters on the clock split's long legs and repaired slew with a margin, then routed the whole top again to one
 violation (M2 spacing of a pin's access to the keep-out's edge). Its sign-off reads setup -53.8 ps at SS (the DSP
 request valid into the tiles' request clock gate, a tile-side fix), -16.3 ps in `bist`, hold -15.1 ps at FF and
 -42.1 ps in `shift` (both on one ring-node register behind the repeaters), 16 slew pins at SS, LVS, parasitics, clocks and DRC
-passing every item, and a static IR drop of 1.573% (VDD) within the top's 2% share. Every tile placement is within
+passing every item, and a static IR drop of 1.573% (VDD) within the top's 2% share. A fourth pass (cells moved off
+the keep-out's edges, hold repaired on the extracted routing, whole reroute) is in progress. Every tile placement is within
 3% at 1.25 x peak (worst 2.07%). The final netlists (build/top-s7b with tile-s9) pass the scan shift through every
 chain, the four-state simulations and BIST on all 16 banks, and `make handoff` builds every view from them.
 Every miss stands in signoff/pending with its figure. The specification is
@@ -38,16 +41,16 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -154.3 ps at sign-off after its SLVT swaps (build/tile-s9; first routed tile -255.9 ps); top -53.8 ps at sign-off on tile-s9's views after the third ECO pass (build/top-s7, DSP request valid into the tiles; -16.3 ps in `bist`) | runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -40.3 ps at SS and -39.0 ps at FF at sign-off (build/tile-s9, not repaired after the route); top -1.4 ps at SS and -15.1 ps at FF in `func`, -42.1 ps at FF in `shift`, at sign-off (build/top-s7), one ring-node register | runs/tile_closure.rst, runs/top_closure.rst |
-| tile IR drop within its share of 0.4% | 0.686% (VDD) and 0.563% (VSS) at sign-off on the workload's 9.09 mW (build/tile-s9, open); the first pass's full grid read 0.29% | runs/tile_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps (build/tile-s10c; tile-s9 -154.3 ps, first routed tile -255.9 ps); top -53.8 ps at sign-off on tile-s9's views after the third ECO pass (build/top-s7, DSP request valid into the tiles; -16.3 ps in `bist`) | runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift`, at sign-off (build/tile-s10c, not repaired after the route); top -1.4 ps at SS and -15.1 ps at FF in `func`, -42.1 ps at FF in `shift`, at sign-off (build/top-s7), one ring-node register | runs/tile_closure.rst, runs/top_closure.rst |
+| tile IR drop within its share of 0.4% | 0.688% (VDD) and 0.538% (VSS) at sign-off on the workload's power (build/tile-s10, thinned grid, open); the band-thinned grid of build/tile-s12 read half the thinned grid's drop in a vectorless trial (estimate, not routed); the first pass's full grid read 0.29% | runs/tile_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
 | about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
-| SLVT at most 28% of cells | tile 8.4% (2,326 of 27,799 cells, build/tile-s9), the spine 15.2% (5,945 of 39,153, build/top-s7b), the whole design 9.4% (24,553 of 261,545) | `make layout-targets` on build/tile-s9 and build/top-s7b |
+| SLVT at most 28% of cells | tile 18.0% (5,078 of 28,218 cells, build/tile-s10c; `make layout-targets` figures below are tile-s9's 8.4%), the spine 15.2% (5,945 of 39,153, build/top-s7b), the whole design 9.4% (24,553 of 261,545) | `make layout-targets` on build/tile-s9 and build/top-s7b |
 | static IR drop at most 3% at 1.25 x peak power | 1.62 to 2.07% (VDD) and 1.42 to 1.88% (VSS) at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 9.088 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.79% (VDD) against its 2.5% share, on the third ECO pass's top and tile-s9; sign-off's static drop of that top at 1 x: VDD 1.573%, VSS 1.420% (pass) | `make ir-per-placement`, doc/integration.rst, runs/top_closure.rst |
 | BIST passes on all 16 banks | passes in RTL simulation and on the routed netlists (latest: build/top-s7b with tile-s9's netlist, where the scan shift of the tile and of every top chain and the four-state simulations of the RTL and of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
@@ -70,7 +73,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco3` | setup repair on a level's extracted routing: on the tile SLVT swaps alone, which move no wire; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, and the whole top routed again |
+| `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4` | repair on a level's extracted routing: on the tile SLVT swaps alone (clock-tree trunks, then failing paths), which move no wire; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
