@@ -43,11 +43,12 @@ report_stage_timing ${stage}_before {SS FF} $build/reports
 # it are captured; with its trunk in SLVT, setup at SS went from -69.3 to
 # -40.8 ps and hold did not move (tile-s10b). The return gate's branch
 # clocked the return registers about 50 ps after the tile's mean arrival,
-# against which the crossbar's response data is budgeted, and hold there
-# missed by 33.6 ps at SS and 32.0 ps at FF; with that gate, the delay buffer
-# above it and its trunk in SLVT, 1.5 and -20.6 ps, setup unchanged (trial on
-# tile-s10b). Its leaves as well gained 6 ps at SS and 2 ps at FF for 53 ps
-# of setup TNS, so they stay.
+# against which the crossbar's response data is budgeted; with that gate and
+# its trunk in SLVT as well, the worst hold in func at SS went from -38.1 to
+# -9.0 ps at sign-off, setup unchanged (tile-s10c). In a trial its leaves as
+# well gained 6 ps at SS and 2 ps at FF for 53 ps of setup TNS, so they stay.
+# The global-route stage makes the same swaps before the route; here they
+# find the trunks already in SLVT on a tile routed from it.
 if {[info exists ::env(ECO_FAST_TRUNKS)]} {
   foreach net_name $::env(ECO_FAST_TRUNKS) {
     swap_clock_trunk $net_name

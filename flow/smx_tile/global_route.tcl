@@ -40,6 +40,22 @@ repair_design -max_wire_length 60
 detailed_placement
 optimize_mirroring
 
+# clock-tree trunks (flow/common/path_repair.tcl)
+# The tree builder balances the trees on placement parasitics, and on the
+# global route's the plain registers' tree (five delay buffers above its
+# root) clocked its registers 89 ps after the payload gate's registers, where
+# the worst setup paths end (tile-s12), and the return gate's branch clocked
+# the return registers about 50 ps after the tile's mean arrival. The trunks
+# of both go to SLVT here, before any parasitics are estimated, since swaps
+# through the database on the global route's parasitics leave them
+# inconsistent (EST-0104). On tile-s10's routed database the same swaps took
+# setup from -69.3 to -40.8 ps and the crossbar response's hold from -38.1 to
+# -9.0 ps at SS (tile-s10c).
+source $::env(FLOW_COMMON)/path_repair.tcl
+foreach net_name {clk_regs u_rob.return_clk} {
+  swap_clock_trunk $net_name
+}
+
 # global route
 # With the grid's strap vias thinned, a few gcell edges were left one track
 # over after 30 rounds of rerouting and none after 60.

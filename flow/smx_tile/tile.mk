@@ -96,7 +96,7 @@ tile-cts: tile-place
 .PHONY: tile-groute
 tile-groute: tile-cts
 	$(TILE_STAGE) $(TILE_BUILD)/8_groute.odb $(TILE_BUILD)/7_cts.odb $(TILE_SDC_ALL) \
-	  flow/smx_tile/global_route.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  flow/smx_tile/global_route.tcl flow/common/path_repair.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_OPENROAD) -log $(TILE_BUILD)/8_groute.log flow/smx_tile/global_route.tcl
 
 .PHONY: tile-route
