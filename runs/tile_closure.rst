@@ -525,4 +525,13 @@ twice the workload's; a comparison between grids, not a sign-off figure) reads:
    tile-s12 (band)          0.71%    0.65%
 
 Scaled to the workload's 9.09 mW that is about 0.36% and 0.33% for tile-s12 against the 0.4% share, an estimate
-until sign-off's IR check runs on a routed tile-s12. The grid script now thins only the band.
+until sign-off's IR check runs on a routed tile-s12. The grid script now thins only the band. The congestion picture
+of tile-s12's global route (runs/smx_tile_congestion_band.png, ``flow/common/picture_tile.tcl`` on
+``build/tile-s12/8_groute.odb``) shows the queue's centre near full between about x = 25 and 100 um, with the strap
+columns a step above their neighbours.
+
+tile-s12's placement came out slower than tile-s10's: its first global route read -199.1 ps at SS (tile-s10:
+-154.3 ps), and after the stage's SLVT swaps -38.1 ps (TNS -470; tile-s10: -4.8 ps), with 5,238 of 28,327 cells SLVT
+(18.5%) and hold -46.8 / -61.1 ps at SS / FF (5,135 s). Its worst path has the same shape as tile-s10's: the launch
+register on the plain-register tree clocks at 386.8 ps, the capture register behind the payload gate at 298.3 ps.
+The global-route stage now swaps the two trunks before its route (``build/tile-s13``, from tile-s12's tree).
