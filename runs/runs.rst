@@ -420,6 +420,16 @@ before the clock tree.
      - not run
      - trial IR at a vectorless 18 mW on the tree's database: 0.71% VDD against 1.48% on tile-s10's grid
      - tile_closure.rst
+   * - tile-s13: tile-s12's tree, the two clock-tree trunks in SLVT before the global route
+     - smx_tile
+     - global route
+     - -3.1 (global route)
+     - -5
+     - -10.4 (SS), -47.6 (FF)
+     - 3, one track over each
+     - not run
+     - 3,690 of 28,327 cells SLVT (13.0%)
+     - tile_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

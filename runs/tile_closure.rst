@@ -535,3 +535,17 @@ tile-s12's placement came out slower than tile-s10's: its first global route rea
 (18.5%) and hold -46.8 / -61.1 ps at SS / FF (5,135 s). Its worst path has the same shape as tile-s10's: the launch
 register on the plain-register tree clocks at 386.8 ps, the capture register behind the payload gate at 298.3 ps.
 The global-route stage now swaps the two trunks before its route (``build/tile-s13``, from tile-s12's tree).
+
+The global-route stage with the trunk swaps ahead of its route (``build/tile-s13``, tile-s12's tree, 4 threads,
+4,775 s) swapped eight cells on ``clk_regs``'s trunk and six on the return branch's (FLW-0181):
+
+.. code-block:: text
+
+   build      grid   first global route: setup / hold SS / hold FF   overflow   after the SLVT swaps: setup, SLVT
+   tile-s12   band   -199.1 / -46.8 / -61.1 ps                        4          -38.1 ps, 18.5%
+   tile-s13   band   -154.7 / -10.4 / -47.6 ps                        3          -3.1 ps (TNS -5.0), 13.0%
+
+Its three overflowed edges are one track over each. The route stage was started on it with them, since the
+detailed route of tile-s7's global route, with five such edges, came down to three violations (above); the route is
+judged by its own violations.
+
