@@ -719,3 +719,56 @@ session of its own), the top's GDS with the tile's merged, netlist and SPEF, and
 
 The manifest (sizes, checksums, origins and what the hand-off does not check) is runs/handoff_manifest.txt, as
 ``flow/handoff/manifest.py`` wrote it. These views come from databases that are not signed off.
+
+Fourth ECO pass (build/top-s8)
+==============================
+
+The third pass left the route's last violation at the keep-out's east edge (a pin of a cell that abutted the
+keep-out, 13 nm of pin access from the obstruction) and the ring node's registers missing hold in ``shift``
+(scan_en, -42.1 ps at FF), behind the clock split's repeaters, which the third pass's hold repair had read without
+parasitics. ``make top-eco4`` on the third pass's routing (tile-s9's views), 7 threads:
+
+.. code-block:: text
+
+   step                                   setup WNS / TNS at SS     hold WNS at SS / FF
+   extracted third route                  -34.9 / -111.8            -54.5 / -53.9
+   53 SLVT swaps (5,998 of 39,148 SLVT)   -34.9 / -60.9             -54.5 / -53.9
+   14 slew buffers, 284 hold buffers,     -                         repair ended at -10.9 ps against its
+   89 cells moved out of the keep-out's                             10 ps margin (scan_en into
+   0.5 um halo (FLW-0179)                                           u_ring_node.out_data[5]/SE at first)
+
+Every cell whose box lay within 0.5 um of the keep-out's east or west edge moved out, and a placement blockage over
+each strip kept the legalisation (385 cells, at most 17.6 um) from putting cells back. The repair touched 3,409 nets.
+Routing only those (a first run) left 18,842 violations after its first round, and that run was killed when the
+machine ran out of memory beside the tile's detailed route; the second pass's route of its touched nets had stalled
+at 320. So the whole top is routed again: 19,491, 4,399, 3,943, 108, 7 and then no violation from the sixth round
+on. A second run of the stage was needed because the stage's script was edited while the first whole-route run read
+it, which stopped that run with a Tcl error at its last lines after its route had reached no violation; the repeat
+took 4,743 s beside two tile global routes.
+
+``make top-gds TOP_BUILD=build/top-s8 TILE_BUILD=build/tile-s10c`` (the final stage and the GDS with tile-s10c's
+layout merged), then ``signoff run signoff/smx_top.toml -D build=build/top-s8 -D tile_build=build/tile-s10c --only
+parasitics,slack,electrical,routing,lvs,power,ir -j 2 --out build/signoff-s8``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed        (932 s)
+   PASS  power        4 of 4 items passed        108.93 mW
+   PASS  parasitics   3 of 3 items passed
+   PASS  ir           2 of 2 items passed        static drop VDD 1.57%, VSS 1.42%
+   PASS  routing      5 of 5 items passed        (only its pending row, which no longer has a miss)
+   OPEN  slack        46 of 54 items passed
+           setup/func/SS: -17.0 ps, u_tile6/xbar_req_addr[3] to gen_port[5].u_stage.prev_denied; 11 of 6,557
+                          endpoints, 78.5 ps in all (bist the same, 10 endpoints)
+           hold/func/TT:  -10.2 ps, u_resv.sc_fail[6] to gen_port[6].u_stage.payload_wdata[42]/SI; 3 endpoints
+           hold/func/FF:  -18.3 ps, u_resv.sc_fail[5] to gen_port[5].u_stage.payload_addr[8]/SI; 5 endpoints
+                          (shift and bist the same; hold at SS met in every mode)
+   OPEN  electrical   16 of 19 items passed      slew: 15 pins at SS, worst 323.5 ps at _32864_/B2; none at TT, FF
+
+Against the third pass's sign-off: the router's last violation is gone with the halo, the ring node's hold in
+``shift`` (-42.1 ps at FF) is met, and on tile-s10c's views the DSP request valid into the tiles' gate (-53.8 ps) no
+longer fails; setup now misses by 17.0 ps on the arbitration loop's return from a tile's request address into the
+spine's denial register, and hold by 18.3 ps at FF on five scan links from the reservation registers into the port
+stages, which a hold repair at FF reads but the stage's margin did not cover. DRC, clocks and the checks before the
+layout were not run on this pass.
+
