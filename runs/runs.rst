@@ -370,6 +370,16 @@ before the clock tree.
      - 1 (router and routing check, M2 spacing at the keep-out's east edge)
      - LVS, parasitics, clocks and DRC pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% (pass)
      - top_closure.rst
+   * - top-s8: fourth ECO pass (keep-out halo, hold on the extracted route, whole reroute), sign-off s8
+     - smx_top
+     - ECO stage to GDS; sign-off on tile-s10c's views (parasitics, slack, electrical, routing, lvs, power, ir)
+     - -17.0 (func and bist)
+     - -79
+     - met (SS), -10.2 (TT), -18.3 (FF), the same in shift
+     - not run
+     - 0 (router and routing check)
+     - LVS, parasitics, routing, power and IR pass; 15 slew pins at SS; 108.9 mW; IR VDD 1.57%, VSS 1.42%
+     - top_closure.rst
    * - tile-s10: repair on the global route, eight trials from tile-s9's tree
      - smx_tile
      - global route (long nets buffered, SLVT swaps with the tree held); not routed

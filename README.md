@@ -20,15 +20,12 @@ first routed tile: -255.9 ps), hold -9.0 ps at SS and -31.7 ps at FF in `func` (
 -62.8 ps in `shift` (scan_en into the queue's scan enables), 129 slew pins at SS, LVS, parasitics, clocks and DRC
 passing, and a static IR drop of 0.688% on VDD against its 0.4% share on the thinned grid. The grid now thins its
 strap vias only across the queue's centre band (build/tile-s12: 4 global-route edges one track over, and half the
-drop of the thinned grid in a trial at a vectorless activity); that tile is not routed yet. The top's third ECO pass
-(build/top-s7, on tile-s9's views) put
-repeaters on the clock split's long legs and repaired slew with a margin, then routed the whole top again to one
-violation (M2 spacing of a pin's access to the keep-out's edge). Its sign-off reads setup -53.8 ps at SS (the DSP
-request valid into the tiles' request clock gate, a tile-side fix), -16.3 ps in `bist`, hold -15.1 ps at FF and
--42.1 ps in `shift` (both on one ring-node register behind the repeaters), 16 slew pins at SS, LVS, parasitics, clocks and DRC
-passing every item, and a static IR drop of 1.573% (VDD) within the top's 2% share. A fourth pass (cells moved off
-the keep-out's edges, hold repaired on the extracted routing, whole reroute) is in progress. Every tile placement is within
-3% at 1.25 x peak (worst 2.07%). The final netlists (build/top-s7b with tile-s9) pass the scan shift through every
+drop of the thinned grid in a trial at a vectorless activity); that tile is not routed yet. The top's fourth ECO pass (build/top-s8) moved the cells off the keep-out's edges, repaired hold on the extracted
+routing and routed the whole top again to no violation. Its sign-off on tile-s10c's views reads setup -17.0 ps at
+SS on 11 endpoints (the arbitration loop's return into the spine), hold met at SS and -18.3 ps at FF on five of the
+spine's scan links, 15 slew pins at SS, and LVS, parasitics, routing, power and a static IR drop of 1.57% (VDD)
+within the top's 2% share passing; DRC and clocks were last run on the third pass, where they passed. Every tile placement is within
+3% at 1.25 x peak (worst 2.07%, build/top-s7b with tile-s9). The final netlists (build/top-s7b with tile-s9) pass the scan shift through every
 chain, the four-state simulations and BIST on all 16 banks, and `make handoff` builds every view from them.
 Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -41,8 +38,8 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps (build/tile-s10c; tile-s9 -154.3 ps, first routed tile -255.9 ps); top -53.8 ps at sign-off on tile-s9's views after the third ECO pass (build/top-s7, DSP request valid into the tiles; -16.3 ps in `bist`) | runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift`, at sign-off (build/tile-s10c, not repaired after the route); top -1.4 ps at SS and -15.1 ps at FF in `func`, -42.1 ps at FF in `shift`, at sign-off (build/top-s7), one ring-node register | runs/tile_closure.rst, runs/top_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps (build/tile-s10c; tile-s9 -154.3 ps, first routed tile -255.9 ps); top -17.0 ps at sign-off on tile-s10c's views after the fourth ECO pass (build/top-s8, the arbitration loop's return; the same in `bist`) | runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift`, at sign-off (build/tile-s10c, not repaired after the route); top met at SS and -18.3 ps at FF in every mode at sign-off (build/top-s8), five of the spine's scan links | runs/tile_closure.rst, runs/top_closure.rst |
 | tile IR drop within its share of 0.4% | 0.688% (VDD) and 0.538% (VSS) at sign-off on the workload's power (build/tile-s10, thinned grid, open); the band-thinned grid of build/tile-s12 read half the thinned grid's drop in a vectorless trial (estimate, not routed); the first pass's full grid read 0.29% | runs/tile_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
