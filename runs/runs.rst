@@ -432,7 +432,7 @@ before the clock tree.
      - tile_closure.rst
    * - tile-s13: tile-s12's tree, the two clock-tree trunks in SLVT before the global route
      - smx_tile
-     - global route
+     - global route; detailed route stopped in its tenth round at 1,700 violations
      - -3.1 (global route)
      - -5
      - -10.4 (SS), -47.6 (FF)

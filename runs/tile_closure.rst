@@ -549,3 +549,8 @@ Its three overflowed edges are one track over each. The route stage was started 
 detailed route of tile-s7's global route, with five such edges, came down to three violations (above); the route is
 judged by its own violations.
 
+Its detailed route (11 threads) went 45,895, 20,384, 19,920, 7,401, 4,204, 3,033, 2,486, 2,062 and 1,700 violations
+in its first nine rounds, slower than tile-s10's (40,240 to 1,025 in ten), partly beside the top's sign-off, and was
+stopped in its tenth round to end the session; no routed database was written. tile-s13's global-route database is
+kept for the next route.
+

@@ -20,7 +20,9 @@ first routed tile: -255.9 ps), hold -9.0 ps at SS and -31.7 ps at FF in `func` (
 -62.8 ps in `shift` (scan_en into the queue's scan enables), 129 slew pins at SS, LVS, parasitics, clocks and DRC
 passing, and a static IR drop of 0.688% on VDD against its 0.4% share on the thinned grid. The grid now thins its
 strap vias only across the queue's centre band (build/tile-s12: 4 global-route edges one track over, and half the
-drop of the thinned grid in a trial at a vectorless activity); that tile is not routed yet. The top's fourth ECO pass (build/top-s8) moved the cells off the keep-out's edges, repaired hold on the extracted
+drop of the thinned grid in a trial at a vectorless activity), and the global-route stage swaps the two trunks before
+its route (build/tile-s13: -3.1 ps of setup after its swaps, hold -10.4 ps at SS); that tile's detailed route was
+stopped in its tenth round (1,700 violations), so the band grid has no routed tile or sign-off IR figure yet. The top's fourth ECO pass (build/top-s8) moved the cells off the keep-out's edges, repaired hold on the extracted
 routing and routed the whole top again to no violation. Its sign-off on tile-s10c's views reads setup -17.0 ps at
 SS on 11 endpoints (the arbitration loop's return into the spine), hold met at SS and -18.3 ps at FF on five of the
 spine's scan links, 15 slew pins at SS, and LVS, parasitics, routing, power and a static IR drop of 1.57% (VDD)
