@@ -554,3 +554,38 @@ in its first nine rounds, slower than tile-s10's (40,240 to 1,025 in ten), partl
 stopped in its tenth round to end the session; no routed database was written. tile-s13's global-route database is
 kept for the next route.
 
+
+Hold and slew repair on the routed tile (build/tile-eco2-test, tile-eco2-test2)
+===============================================================================
+
+The tile's hold misses after the route (tile-s10c: scan links inside queue entries at FF, scan_en into the queue's
+scan enables in ``shift``, the crossbar's response data into the return registers) and its 129 slew pins need new
+cells, which the swap-only ECO stage cannot add. A trial ran ``flow/common/eco.tcl`` on tile-s10c's swapped database
+with hold repair at SS and FF (10 ps margin) and slew repair (10% margin), 4 threads. Its own timing on the
+extracted route matched sign-off's (setup -40.8 ps at SS, hold -63.2 ps at SS and -51.1 ps at FF). The repair:
+
+.. code-block:: text
+
+   slew and capacitance    42 nets found, 17 cells resized, 22 buffers
+   hold                    606 endpoints found, 234 buffers; worst after repair -23.3 ps
+                           (u_rob.return_data[3]/D, the crossbar's response data, where setup is near too)
+   touched nets            1,478, of which 1,222 lost their wires (the rest are new)
+
+The ECO then cleared the guides of every net that kept its wire, so that only the touched nets would be routed
+again. That route went from 2,888 violations after its first round to none in its fifth, in 29 minutes, and the
+tile's LVS then found 26,922 of 28,451 nets open: the router had dropped the wires of every net without guides.
+1,491 of the tile's 28,449 nets had wires in the ECO's database (the stage's input: 28,157 of 28,193). The ECO now
+keeps every guide, and after the route it stops with FLW-0182 when a signal net with a driver and a load has no
+wire; on that database the check counts 26,922. A second trial with every guide and the untouched wires kept went
+over the whole tile in its first round like a new route (25,869 violations at 80%, against 45,895 for tile-s13's
+first route round) and was stopped there. The tile's hold and slew stage (``make tile-eco2``) therefore routes the
+tile again as a whole after the repair, with the route stage's 34 rounds.
+
+The stage's first whole run (``build/tile-s10d``, tile-s10c's swapped database, 4 threads, with a hold margin of
+15 ps against the trial's 10, since the top's fourth pass lost up to 8 ps of hold in its whole reroute) added 917
+hold buffers (the trial: 234) and the same slew repair; the new ``upsize_slew_drivers`` (``flow/common/path_repair.tcl``)
+then resized 14 drivers of pins over 288 ps and left six, which have no larger twin. Hold after the repair was again
+-23.3 ps at ``u_rob.return_data[3]``/D, which the repair cannot reach without breaking setup. 3,667 nets were
+touched and 25,416 wires removed for the route, whose first round ended at 43,341 violations. At 4 threads the route
+would have run past the session, so it was stopped in its second round; the stage is in ``flow/smx_tile/tile.mk``
+(``make tile-eco2``) but not yet in the chain to the final database.

@@ -68,9 +68,11 @@ if {$::env(ECO_SETUP_SLVT)} {
 
 # swaps alone
 # Without a reroute the stage stops here, since a swap moves no pin. On the
-# dense tile, routing only the touched nets again stalled at 20,551
-# violations against the wires that it held. The paths from the named
-# inputs then take SLVT as well, in place of larger drivers.
+# dense tile, routing again only the nets that a repair with sizing on the
+# failing setup paths had touched stalled at 20,551 violations against the
+# wires that it held (tile-s9). The paths from the named inputs then take
+# SLVT as well, in place of larger drivers. The tile's hold and slew repair
+# is a stage of its own after this one, with the touched nets routed again.
 if {$::env(ECO_REROUTE) eq "none"} {
   if {[info exists ::env(ECO_SIZE_PORTS)]} {
     swap_failing_paths 0.25 $::env(ECO_SIZE_SLACK) -from [get_ports $::env(ECO_SIZE_PORTS)]
@@ -353,6 +355,9 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   lappend design_margins -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
 repair_design {*}$design_margins
+if {[info exists ::env(ECO_SLEW_UPSIZE)]} {
+  upsize_slew_drivers $::env(ECO_SLEW_UPSIZE)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # cells at the keep-out's east and west edges
@@ -475,21 +480,15 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 160 "[dict size $touched] nets touched by the repair, $destroyed wires removed"
 
-# The routed database keeps every net's guides from the first global route,
-# and the router reroutes every net that has guides, so only the nets that
-# lost their wires keep theirs.
-proc clear_routed_guides {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
-}
-
 # A large repair is routed again as a whole. On the top, 1,741 touched nets
 # made 17,159 violations in the first round of an incremental route, which
 # then stalled near 300, while the same router took the whole top from
 # 18,754 to none. Every wire goes, and the guides stay.
+# Otherwise every net keeps its guides, and the untouched nets their wires as
+# well. With the guides of the nets that kept their wires cleared, the router
+# dropped those wires: after such a route of a tile repair's 1,478 touched
+# nets, 1,491 of the tile's 28,449 nets had wires left, and sign-off's LVS
+# found 26,922 nets open (build/tile-eco2-test).
 global_route -end_incremental -allow_congestion
 if {$::env(ECO_REROUTE) eq "all"} {
   set destroyed 0
@@ -500,8 +499,6 @@ if {$::env(ECO_REROUTE) eq "all"} {
     }
   }
   utl::info FLW 164 "$destroyed wires removed for a full detailed route"
-} else {
-  clear_routed_guides
 }
 
 # route
@@ -534,7 +531,27 @@ for {set attempt 0} {1} {incr attempt} {
     utl::info FLW 163 "no access point at $pin, [$net getName] routed again"
   }
   global_route -end_incremental -allow_congestion
-  clear_routed_guides
+}
+
+# Every signal net with a driver and a load has a wire after the route. On
+# the database of the route that dropped the untouched nets' wires above,
+# this finds 26,922 nets without one, the nets that LVS found open.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted [unrouted_nets]
+if {$unrouted > 0} {
+  utl::error FLW 182 "$unrouted nets have no wire after the route"
 }
 
 # fill

@@ -96,6 +96,47 @@ proc size_up_paths {label slack_target slew_limit args} {
   utl::info FLW 168 "$resized cells resized on $label"
 }
 
+# drivers of pins over a slew limit
+# Each cell that drives an input pin whose slew passes the limit takes the
+# next drive strength of its family, for up to three rounds. Repair by
+# buffering judges its new nets without wires, and after the route some of
+# them came back over the limit by up to 3.5 ps (build/top-s8). A driver with
+# no larger twin (a flip-flop, a macro, a port) is counted and left.
+proc upsize_slew_drivers {slew_limit} {
+  set resized 0
+  set left [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+      if {[get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        dict set left $name 1
+        continue
+      }
+      set larger [next_drive [[$inst getMaster] getName]]
+      if {$larger ne "" && [$inst swapMaster [[ord::get_db] findMaster $larger]]} {
+        incr changed
+      } else {
+        dict set left $name 1
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  utl::info FLW 183 "$resized drivers of pins over [format %.0f $slew_limit] ps slew resized, [dict size $left] left as they are"
+}
+
 # trunk of one clock tree
 # The tree's root net gets its driver and the chain of single-load buffers
 # and clock gates above it, and every buffer below it whose output reaches

@@ -123,7 +123,33 @@ tile-eco: tile-route
 	  flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_ECO) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco.log flow/common/eco.tcl
 
+# Hold, slew and capacitance repaired on the extracted routing of the swapped
+# tile, and the tile routed again as a whole. Hold is repaired at SS and FF
+# together with a 15 ps margin, since the top's fourth pass lost up to 8 ps
+# of hold in its whole reroute; slew and capacitance with a 10% margin, and
+# the drivers of pins still over 288 ps take a larger drive. On tile-s10c's
+# swapped database this added 234 hold buffers and 22 slew buffers and
+# resized 17 cells, which touched 1,478 nets (build/tile-eco2-test). A route
+# of those nets alone, with the other nets' guides cleared, dropped the other
+# nets' wires; with every guide kept, its first round went over the whole
+# tile like a new route (25,869 violations at 80%, build/tile-eco2-test2).
+# The route stops after 34 rounds, as the route stage does.
+TILE_ECO2 = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BUILD)/8_eco.odb \
+  ECO_OUTPUT=$(TILE_BUILD)/8_eco2.odb ECO_SDC=$(TILE_SDC) ECO_BUILD=$(TILE_BUILD) ECO_STAGE=8_eco2 \
+  ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_SLEW_UPSIZE=288 \
+  ECO_SETUP_SLVT=0 ECO_REROUTE=all ECO_ROUTE_ROUNDS=34
+
+.PHONY: tile-eco2
+tile-eco2: tile-eco
+	$(TILE_STAGE) $(TILE_BUILD)/8_eco2.odb $(TILE_BUILD)/8_eco.odb $(TILE_SDC_ALL) \
+	  flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  $(TILE_ECO2) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco2.log flow/common/eco.tcl
+
 # final database, netlist and parasitics
+# From the swap-only ECO: the hold and slew stage above has not yet run to
+# the end on a tile (its first whole run, on tile-s10c's swapped database
+# with 917 hold buffers, was stopped in its second route round, since at 4
+# threads the route would have run past the session; build/tile-s10d).
 .PHONY: tile-db
 tile-db: tile-eco
 	$(TILE_STAGE) $(TILE_BUILD)/final.odb $(TILE_BUILD)/8_eco.odb $(TILE_SDC_ALL) \

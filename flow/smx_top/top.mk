@@ -173,6 +173,25 @@ top-eco4: top-eco3
 	$(TOP_STAGE) $(TOP_BUILD)/8_eco4.odb $(TOP_BUILD)/8_eco3.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
 	  $(TOP_ECO4) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco4.log flow/common/eco.tcl
 
+# A fifth pass on the fourth one's routing, against the tile's views from the
+# band grid's routed tile. The fourth pass's hold repair had brought the
+# worst hold to -10.9 ps against its 10 ps margin, and after its whole
+# reroute five scan links into the payload registers missed by up to 18.3 ps
+# at FF, so this pass repairs with a margin of 20 ps. Its slew repair left 15
+# pins of the banks' read data 0.7 to 3.5 ps over the 320 ps limit at SS
+# after the route, each behind a BUFx5 that fans out to the eight ports'
+# read selects; the drivers of pins over 300 ps take a larger drive.
+TOP_ECO5 = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_eco4.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco5.odb ECO_STAGE=8_eco5 \
+  ECO_KEEPOUT_HALO=0.5 ECO_SLEW_MARGIN=20 ECO_SLEW_UPSIZE=300 ECO_HOLD_MARGIN=20 ECO_REROUTE=all
+
+.PHONY: top-eco5
+top-eco5: top-eco4
+	$(TOP_STAGE) $(TOP_BUILD)/8_eco5.odb $(TOP_BUILD)/8_eco4.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
+	  $(TOP_ECO5) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco5.log flow/common/eco.tcl
+
+# The final database comes from the fourth pass: the fifth has not yet run to
+# the end (its first run, beside two sign-off runs, was killed for memory in
+# its route's first round; build/top-s9).
 .PHONY: top-final
 top-final: top-eco4
 	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco4.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
