@@ -380,6 +380,16 @@ before the clock tree.
      - 0 (router and routing check)
      - LVS, parasitics, routing, power and IR pass; 15 slew pins at SS; 108.9 mW; IR VDD 1.57%, VSS 1.42%
      - top_closure.rst
+   * - top-s9: top-s8 on tile-s13a's views and layout, sign-off s9
+     - smx_top
+     - GDS with tile-s13a merged; sign-off (parasitics, slack, electrical, routing, lvs, power, ir)
+     - -6.9 (dsp_req_valid[3] into u_tile3)
+     - -7
+     - met (SS), -10.2 (TT), -18.3 (FF), the same in shift
+     - not run
+     - 0 (routing check passes)
+     - LVS, parasitics, power and IR pass; 15 slew pins at SS
+     - top_closure.rst
    * - tile-s10: repair on the global route, eight trials from tile-s9's tree
      - smx_tile
      - global route (long nets buffered, SLVT swaps with the tree held); not routed
@@ -439,6 +449,36 @@ before the clock tree.
      - 3, one track over each
      - not run
      - 3,690 of 28,327 cells SLVT (13.0%)
+     - tile_closure.rst
+   * - tile-eco2-test: hold and slew repair on tile-s10c's swapped route, only the touched nets routed
+     - smx_tile
+     - ECO and final views; the router dropped every untouched net's wire (LVS: 26,922 nets open)
+     - not judged
+     - -
+     - -23.3 after the repair (its own timing)
+     - -
+     - 0 reported, on 1,491 routed nets
+     - 234 hold and 22 slew buffers
+     - tile_closure.rst
+   * - tile-s10d: the hold and slew stage (make tile-eco2) on tile-s10c, whole reroute
+     - smx_tile
+     - repair (917 hold buffers at 15 ps margin, 14 drivers upsized); route stopped in its second round
+     - -
+     - -
+     - -23.3 after the repair (its own timing)
+     - -
+     - 43,341 after the route's first round
+     - -
+     - tile_closure.rst
+   * - tile-s13 / tile-s13a: the band grid routed (34 rounds), swap-only ECO, sign-off
+     - smx_tile
+     - route, ECO, views; sign-off (parasitics, slack, clocks, electrical, routing, drc, lvs, power, ir)
+     - -76.4 (route before swaps -110.1)
+     - -1,279
+     - -22.8 (SS), -38.8 (FF) in func; -53.0 (FF) in shift
+     - -
+     - 3 (a short on M2, two M3 spacings)
+     - 4,509 of 28,327 cells SLVT (15.9%); IR VDD 0.496%, VSS 0.499%; 206 slew pins at SS; clock slew 65.5 ps at TT
      - tile_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated

@@ -554,6 +554,32 @@ in its first nine rounds, slower than tile-s10's (40,240 to 1,025 in ten), partl
 stopped in its tenth round to end the session; no routed database was written. tile-s13's global-route database is
 kept for the next route.
 
+The route of tile-s13 from that database (11 threads, 9,776 s, its first hour beside a 4-thread ECO trial and later
+beside the top's DRC), repeated those nine
+rounds exactly and went on 1,423, 1,003, 750, 489, 437, 324, 284, 208, 208, 139, 74, 39, 33, 32, 28 (four rounds),
+13, 13, 10 (three rounds) and 3 in its last three rounds, against tile-s10's 22 by round 17 on the thinned grid. The
+three left are a short on M2 between the signal nets ``_22312_`` and ``_22315_`` at (65.51, 13.84) um, inside the
+queue's centre band, and two M3 spacings to VSS at (66.2, 15.1) and (93.2, 7.5) um beside strap vias, the kind
+that tile-s10 left as well.
+
+The swap-only ECO (``make tile-eco``, 8 threads, 97 s) read the route 107 ps slower than the global route:
+
+.. code-block:: text
+
+   stage                               setup WNS / TNS at SS       hold WNS SS / FF     SLVT
+   global route, after its swaps       -3.1 / -5.0 ps              -10.4 / -47.6 ps     3,690 (13.0%)
+   extracted route                     -110.1 / -4,315.9 ps        -23.1 / -53.0 ps
+   trunks (already SLVT, none swapped) -110.1 / -4,315.9 ps
+   failing paths (807 swaps)           -76.4 / -1,278.6 ps         -23.1 / -53.0 ps     4,497 (15.9%)
+   DSP request valid paths (12 swaps)  -76.4 / -1,278.6 ps                              4,509 (15.9%)
+
+The swaps stop at 15.9% SLVT although 25% is allowed, because every cell left on the failing paths is SLVT
+already. The worst path after them (``u_req_queue.entry_valid[24]`` to ``u_issue.issue_tag[1]``, all SLVT) has its
+two clocks in step (launch 305.1 ps, capture 307.5 ps at SS) and loses its time in the wires: 167.5 ps from
+``place4180`` to the input of ``place4179`` and the wire behind it, 102.9 ps out of the entry's flip-flop into nine
+loads, 112.4 ps into ``_32050_`` behind a fan-out of 19, and 115 ps of slew at the issue register's input. Those
+need larger drivers or buffers, that is new cells and a reroute; the swap-only stage has none to offer.
+
 
 Hold and slew repair on the routed tile (build/tile-eco2-test, tile-eco2-test2)
 ===============================================================================
@@ -589,3 +615,38 @@ then resized 14 drivers of pins over 288 ps and left six, which have no larger t
 touched and 25,416 wires removed for the route, whose first round ended at 43,341 violations. At 4 threads the route
 would have run past the session, so it was stopped in its second round; the stage is in ``flow/smx_tile/tile.mk``
 (``make tile-eco2``) but not yet in the chain to the final database.
+
+Sign-off of tile-s13 (build/tile-s13a)
+======================================
+
+``build/tile-s13a`` holds tile-s13's swapped database as the final stage's input (hard links, no run of the hold and
+slew stage), then ``make tile-final`` and ``signoff run signoff/smx_tile.toml -D build=build/tile-s13a --only
+parasitics,slack,clocks,electrical,routing,antenna,drc,lvs,power,ir -j 2 --out build/signoff-tile-s13a``. Its LEF
+is the same as tile-s10c's, line for line, so the top reads the band grid's tile with its pins and obstructions
+unchanged.
+
+.. code-block:: text
+
+   item         tile-s13a (band grid)                                tile-s10c / tile-s10 (thinned grid)
+   ir           VDD 0.496%, VSS 0.499% (fail, at most 0.4%)          VDD 0.688%, VSS 0.538%
+   power        pass                                                 pass
+   parasitics   pass                                                 pass
+   lvs          one short, _22312_ to _22315_ on M2                  pass
+   routing      the short and two M3 spacings to VSS                 three M3 spacings to the supply
+   slack        setup -76.4 ps at SS (68 endpoints, 1.279 ns)        -40.8 ps (27 endpoints)
+                hold func -22.8 ps SS, -29.7 TT, -38.8 FF            -9.0, -22.7, -31.7 ps
+                  (xbar_rsp_data[7] into u_rob.return_data[7])         (scan links inside queue entries)
+                hold shift -53.0 ps at FF (scan_en into                -62.8 ps at SS, -50.9 at FF
+                  u_rob.return_data[9]/SE, 247 endpoints)
+   electrical   slew: 206 pins at SS (worst 463.8 ps), 81 at TT,      129 at SS, one at TT and FF
+                84 at FF
+
+The band grid does what its trial said for the drop: 0.688% to 0.496% on VDD. What is left over 0.4% is local: of
+62,196 supply pins, 25 on VDD lie over it, all between x = 53.8 and 58.5 um, and 22 on VSS, all between x = 85.1
+and 90.0 um, each at the band's thinned strap vias (worst ``place4524`` at (56.6, 49.4) um and
+``clkbuf_2_2_0_clk_regs`` at (88.7, 37.3) um). Feeding every rail again in those two strips, about 5 um wide each,
+is the next grid; it costs tracks where the band was made for them. The timing and slew are worse than tile-s10c's:
+the detailed route of the band grid took 2 h 43 min (its first hour beside a 4-thread ECO trial) against
+1 h 26 min, and left the route 107 ps slower than its
+global route's estimate, and the swap-only ECO has no larger cell or buffer to give. The top's views are written from
+tile-s13a as well (``build/tile-s13a/smx_tile_*.lib``).

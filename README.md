@@ -11,24 +11,23 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 
 The design is not signed off. Both levels went through a first full pass to GDS and a `signoff run` each, and the
 closure pass since then has changed both flows (runs/top_closure.rst, runs/tile_closure.rst, runs/top_ir.rst). The
-tile's repair now runs before its route: nets over 60 um are buffered before the global route, failing paths take
-SLVT on the global route's parasitics with the clock tree held, and the route stage legalises the few cells that
-repair sized up. The latest routed tile (build/tile-s10c) routes to three M3 spacings to the supply (no short), and
-its ECO stage swaps to SLVT the trunks of the two clock trees that the route left late (the plain registers' tree and
-the return gate's branch) and then the failing paths. Its sign-off reads setup -40.8 ps at SS on 27 endpoints (the
-first routed tile: -255.9 ps), hold -9.0 ps at SS and -31.7 ps at FF in `func` (scan links inside the queue) and
--62.8 ps in `shift` (scan_en into the queue's scan enables), 129 slew pins at SS, LVS, parasitics, clocks and DRC
-passing, and a static IR drop of 0.688% on VDD against its 0.4% share on the thinned grid. The grid now thins its
-strap vias only across the queue's centre band (build/tile-s12: 4 global-route edges one track over, and half the
-drop of the thinned grid in a trial at a vectorless activity), and the global-route stage swaps the two trunks before
-its route (build/tile-s13: -3.1 ps of setup after its swaps, hold -10.4 ps at SS); that tile's detailed route was
-stopped in its tenth round (1,700 violations), so the band grid has no routed tile or sign-off IR figure yet. The top's fourth ECO pass (build/top-s8) moved the cells off the keep-out's edges, repaired hold on the extracted
-routing and routed the whole top again to no violation. Its sign-off on tile-s10c's views reads setup -17.0 ps at
-SS on 11 endpoints (the arbitration loop's return into the spine), hold met at SS and -18.3 ps at FF on five of the
-spine's scan links, 15 slew pins at SS, and LVS, parasitics, routing, power and a static IR drop of 1.57% (VDD)
-within the top's 2% share passing; DRC and clocks were last run on the third pass, where they passed. Every tile placement is within
-3% at 1.25 x peak (worst 2.07%, build/top-s7b with tile-s9). The final netlists (build/top-s7b with tile-s9) pass the scan shift through every
-chain, the four-state simulations and BIST on all 16 banks, and `make handoff` builds every view from them.
+tile's repair runs before its route: nets over 60 um are buffered before the global route, the trunks of the two
+clock trees that the route left late are swapped to SLVT, failing paths take SLVT on the global route's parasitics
+with the clock tree held, and the route stage legalises the few cells that repair sized up. Two routed tiles stand:
+build/tile-s10c on the grid with thinned strap vias (setup -40.8 ps at SS, hold -31.7 ps at FF, 129 slew pins, LVS,
+clocks and DRC passing, static IR 0.688% against the tile's 0.4% share), and build/tile-s13a on the grid thinned
+only across the queue's centre band, which the flow now builds (IR 0.496% on VDD and 0.499% on VSS, the pins over
+0.4% all in two narrow strips of the band; setup -76.4 ps, hold -38.8 ps at FF, 206 slew pins, one M2 short and two
+M3 spacings left by its route, DRC passing). The tile's hold and slew need new cells after the route, and a route of
+only the touched nets drops every other net's wire, so that stage (`make tile-eco2`) routes the tile again as a whole
+and has not yet run to its end. The top's fourth ECO pass (build/top-s8) routes to no violation; on tile-s13a's views
+(build/top-s9) its sign-off reads setup -6.9 ps at SS on one endpoint (the DSP request valid into tile 3), hold met
+at SS and -18.3 ps at FF on five of the spine's scan links, 15 slew pins at SS, and LVS, parasitics, routing, power
+and a static IR drop of 1.57% (VDD) within the top's 2% share passing; clocks pass on the fourth pass and DRC was
+last judged on the third. A fifth ECO pass (`make top-eco5`: hold at a 20 ps margin, drivers of slew misses upsized, whole reroute) has not yet run to its end. Every tile placement is within 3% at 1.25 x peak (worst 2.07%,
+build/top-s7b with tile-s9). The latest netlists to pass the scan shift through every chain, the four-state
+simulations and BIST on all 16 banks are build/top-s7b's with tile-s9's, and `make handoff` built every view from
+them.
 Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
@@ -40,16 +39,16 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps (build/tile-s10c; tile-s9 -154.3 ps, first routed tile -255.9 ps); top -17.0 ps at sign-off on tile-s10c's views after the fourth ECO pass (build/top-s8, the arbitration loop's return; the same in `bist`) | runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift`, at sign-off (build/tile-s10c, not repaired after the route); top met at SS and -18.3 ps at FF in every mode at sign-off (build/top-s8), five of the spine's scan links | runs/tile_closure.rst, runs/top_closure.rst |
-| tile IR drop within its share of 0.4% | 0.688% (VDD) and 0.538% (VSS) at sign-off on the workload's power (build/tile-s10, thinned grid, open); the band-thinned grid of build/tile-s12 read half the thinned grid's drop in a vectorless trial (estimate, not routed); the first pass's full grid read 0.29% | runs/tile_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps on the thinned grid (build/tile-s10c) and -76.4 ps on the band grid (build/tile-s13a; first routed tile -255.9 ps); top -6.9 ps at sign-off on tile-s13a's views (build/top-s9, the fourth ECO pass: the DSP request valid into tile 3), -17.0 ps on tile-s10c's (build/top-s8); the same in `bist` | runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift` (build/tile-s10c), and -22.8 / -38.8 ps in `func`, -53.0 ps at FF in `shift` (build/tile-s13a), at sign-off, not repaired after the route; top met at SS and -18.3 ps at FF in every mode (build/top-s8 and top-s9), five of the spine's scan links | runs/tile_closure.rst, runs/top_closure.rst |
+| tile IR drop within its share of 0.4% | 0.496% (VDD) and 0.499% (VSS) at sign-off on the workload's power on the band grid (build/tile-s13a; 25 and 22 pins over 0.4%, in two strips of the band); 0.688% and 0.538% on the thinned grid (build/tile-s10); the first pass's full grid read 0.29% | runs/tile_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
 | about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
-| SLVT at most 28% of cells | tile 18.0% (5,078 of 28,218 cells, build/tile-s10c; `make layout-targets` figures below are tile-s9's 8.4%), the spine 15.2% (5,945 of 39,153, build/top-s7b), the whole design 9.4% (24,553 of 261,545) | `make layout-targets` on build/tile-s9 and build/top-s7b |
+| SLVT at most 28% of cells | tile 18.0% (5,078 of 28,218 cells, build/tile-s10c; 15.9% on build/tile-s13a; `make layout-targets` figures below are tile-s9's 8.4%), the spine 15.2% (5,945 of 39,153, build/top-s7b), the whole design 9.4% (24,553 of 261,545) | `make layout-targets` on build/tile-s9 and build/top-s7b |
 | static IR drop at most 3% at 1.25 x peak power | 1.62 to 2.07% (VDD) and 1.42 to 1.88% (VSS) at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 9.088 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.79% (VDD) against its 2.5% share, on the third ECO pass's top and tile-s9; sign-off's static drop of that top at 1 x: VDD 1.573%, VSS 1.420% (pass) | `make ir-per-placement`, doc/integration.rst, runs/top_closure.rst |
 | BIST passes on all 16 banks | passes in RTL simulation and on the routed netlists (latest: build/top-s7b with tile-s9's netlist, where the scan shift of the tile and of every top chain and the four-state simulations of the RTL and of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
@@ -72,7 +71,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4` | repair on a level's extracted routing: on the tile SLVT swaps alone (clock-tree trunks, then failing paths), which move no wire; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
+| `make tile-eco`, `make tile-eco2`, `make top-eco` to `make top-eco5` | repair on a level's extracted routing: on the tile SLVT swaps alone (clock-tree trunks, then failing paths), which move no wire, and in `tile-eco2` (not yet in the chain to the final database) hold and slew repair with the whole tile routed again; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
