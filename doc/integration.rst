@@ -313,33 +313,36 @@ y = 118.260 to 143.640 um, 25 x 25 um widened to whole sites and rows. It holds 
 M1 to M7, and it lies in the spine core between ``u_tile1`` and ``u_tile5``. The chip's sensor goes there, fed from
 the sensor bump. Around the keep-out the block draws VDD from the neighbouring bumps. The sign-off's worst static
 drop of the top is 1.573% on VDD (at ``u_bank6``) and 1.420% on VSS (at ``u_bank9``) at the workload's power of
-108.8 mW at TT, against the top's share of 2% (third ECO pass, ``build/top-s7b``, runs/top_closure.rst).
+108.9 mW at TT, against the top's share of 2% (fourth ECO pass on tile-s13a, ``build/top-s9``, runs/top_closure.rst).
 
 Static IR drop per tile placement
 ---------------------------------
 
-``make ir-per-placement`` on the third ECO pass's top (``build/top-s7b``) and tile-s9, at TT and 1.25 x peak-load
-power: every instance at its power in sign-off's workload run of its level (the tile 9.088 mW, the spine's cells
-28.43 mW), and each SRAM at its Liberty power plus 2 mW (80.40 mW for the 16). The sources are the 49 feeding bumps
-of the bump map. The top's drop is read at each tile's supply pins, the tile's own drop is its worst cell's on its
-own grid fed at its pins, and the two are added:
+``make ir-per-placement`` on the fourth ECO pass's top (``build/top-s9``, top-s8's databases with tile-s13a's
+layout) and the band grid's tile (``build/tile-s13a``), at TT and 1.25 x peak-load power: every instance at its
+power in sign-off's workload run of its level (the tile 9.316 mW, the spine's cells 28.53 mW), and each SRAM at its
+Liberty power plus 2 mW (80.40 mW for the 16), 183.45 mW in all. The sources are the 49 feeding bumps of the bump
+map. The top's drop is read at each tile's supply pins, the tile's own drop is its worst cell's on its own grid fed
+at its pins, and the two are added:
 
 .. code-block:: text
 
    tile     orient position          top_VDD tile_VDD      VDD  top_VSS tile_VSS      VSS
-   u_tile0  R0     corner              0.97%    0.86%    1.82%    0.98%    0.70%    1.68%
-   u_tile1  R0     beside keep-out     0.76%    0.86%    1.62%    0.72%    0.70%    1.42%
-   u_tile2  R0                         0.80%    0.86%    1.66%    0.76%    0.70%    1.46%
-   u_tile3  R0     corner              1.08%    0.86%    1.93%    0.79%    0.70%    1.50%
-   u_tile4  MX     corner              1.07%    0.86%    1.93%    1.17%    0.70%    1.88%
-   u_tile5  MX     beside keep-out     0.82%    0.86%    1.68%    0.82%    0.70%    1.52%
-   u_tile6  MX                         0.87%    0.86%    1.73%    0.90%    0.70%    1.61%
-   u_tile7  MX     corner              1.21%    0.86%    2.07%    0.94%    0.70%    1.65%
+   u_tile0  R0     corner              0.99%    0.62%    1.61%    1.00%    0.62%    1.62%
+   u_tile1  R0     beside keep-out     0.78%    0.62%    1.40%    0.74%    0.62%    1.36%
+   u_tile2  R0                         0.82%    0.62%    1.44%    0.78%    0.62%    1.40%
+   u_tile3  R0     corner              1.10%    0.62%    1.72%    0.81%    0.62%    1.44%
+   u_tile4  MX     corner              1.10%    0.62%    1.72%    1.20%    0.62%    1.82%
+   u_tile5  MX     beside keep-out     0.84%    0.62%    1.46%    0.84%    0.62%    1.46%
+   u_tile6  MX                         0.89%    0.62%    1.51%    0.93%    0.62%    1.55%
+   u_tile7  MX     corner              1.24%    0.62%    1.86%    0.96%    0.62%    1.59%
 
-   spine's own worst: VDD 1.79% (clkbuf_2_2_0_clk_regs, beside the keep-out), VSS 1.65%, against 2.5%
+   spine's own worst: VDD 1.78% (u_bank6.u_ram), VSS 1.66% (place19368), against 2.5%
 
-Every placement is within the specification's 3% on both rails. The tile's own drop (0.86% on VDD at 1.25 x peak)
-is over its share of 0.5%, and sign-off fails the tile's IR check at 1 x (0.686% against 0.4%); that miss is open.
+Every placement is within the specification's 3% on both rails. The tile's own drop (0.62% at 1.25 x peak) is over
+its share of 0.5%, and sign-off fails the tile's IR check at 1 x (0.496% on VDD against 0.4%, runs/tile_closure.rst);
+that miss is open. On the thinned grid's tile-s9 the tile's own drop was 0.86% on VDD and each placement up to
+2.07%.
 The picture ``runs/smx_top_ir.png`` (``make ir-picture``) shows the top's drop with the bumps and the sensor bump.
 
 

@@ -24,8 +24,8 @@ and has not yet run to its end. The top's fourth ECO pass (build/top-s8) routes 
 (build/top-s9) its sign-off reads setup -6.9 ps at SS on one endpoint (the DSP request valid into tile 3), hold met
 at SS and -18.3 ps at FF on five of the spine's scan links, 15 slew pins at SS, and LVS, parasitics, routing, power
 and a static IR drop of 1.57% (VDD) within the top's 2% share passing; clocks pass on the fourth pass and DRC was
-last judged on the third. A fifth ECO pass (`make top-eco5`: hold at a 20 ps margin, drivers of slew misses upsized, whole reroute) has not yet run to its end. Every tile placement is within 3% at 1.25 x peak (worst 2.07%,
-build/top-s7b with tile-s9). The latest netlists to pass the scan shift through every chain, the four-state
+last judged on the third. A fifth ECO pass (`make top-eco5`: hold at a 20 ps margin, drivers of slew misses upsized, whole reroute) has not yet run to its end. Every tile placement is within 3% at 1.25 x peak (worst 1.86%,
+build/top-s9 with tile-s13a). The latest netlists to pass the scan shift through every chain, the four-state
 simulations and BIST on all 16 banks are build/top-s7b's with tile-s9's, and `make handoff` built every view from
 them.
 Every miss stands in signoff/pending with its figure. The specification is
@@ -49,7 +49,7 @@ below called for no RTL change).
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze); 67% after the clock tree and its 5,712 hold buffers, 62% with the chains stitched again on the tree (trial) | runs/tile_placement.rst, runs/tile_route.rst, runs/tile_scan_restitch.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
 | SLVT at most 28% of cells | tile 18.0% (5,078 of 28,218 cells, build/tile-s10c; 15.9% on build/tile-s13a; `make layout-targets` figures below are tile-s9's 8.4%), the spine 15.2% (5,945 of 39,153, build/top-s7b), the whole design 9.4% (24,553 of 261,545) | `make layout-targets` on build/tile-s9 and build/top-s7b |
-| static IR drop at most 3% at 1.25 x peak power | 1.62 to 2.07% (VDD) and 1.42 to 1.88% (VSS) at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 9.088 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.79% (VDD) against its 2.5% share, on the third ECO pass's top and tile-s9; sign-off's static drop of that top at 1 x: VDD 1.573%, VSS 1.420% (pass) | `make ir-per-placement`, doc/integration.rst, runs/top_closure.rst |
+| static IR drop at most 3% at 1.25 x peak power | 1.36 to 1.86% (VDD) and 1.36 to 1.82% (VSS) at every tile placement at 1.25 x peak, each cell at its power in sign-off's workload run (tiles 9.316 mW, SRAMs at their Liberty power plus 2 mW), and the spine's own worst 1.78% (VDD) against its 2.5% share, on the fourth ECO pass's top with the band grid's tile (build/top-s9, tile-s13a); sign-off's static drop of that top at 1 x: VDD 1.573%, VSS 1.420% (pass) | `make ir-per-placement`, doc/integration.rst, runs/top_closure.rst |
 | BIST passes on all 16 banks | passes in RTL simulation and on the routed netlists (latest: build/top-s7b with tile-s9's netlist, where the scan shift of the tile and of every top chain and the four-state simulations of the RTL and of the top's netlist pass as well) | bench run `bist`, `make sim`, runs/top_closure.rst |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, `signoff run signoff/smx_tile.toml --only lock,design,bench,mutants`, runs/mutants.rst |
