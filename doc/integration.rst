@@ -9,11 +9,11 @@ bumps on M9 over the whole outline, and a keep-out of 25 x 25 um in the middle o
 sensor and process monitor. The behaviour of the ports is specified in `Ports and registers <interface.html>`__ and
 the design in the `chromis-smx specification <plan.html>`__.
 
-The block is not signed off. On the band grid's tile (``build/tile-s13a``) and the top's fourth ECO pass
-(``build/top-s8``, judged on that tile's views as ``build/top-s9``), the top misses setup by 6.9 ps at SS on one
-endpoint and hold by 18.3 ps at FF on five of the spine's scan links, and 15 pins are up to 3.5 ps over the slew
-limit; its LVS, routing, power and static IR pass. The tile misses setup by 76.4 ps at SS, hold by 38.8 ps at FF,
-its slew limit on 206 pins and its IR share (0.496% against 0.4%), and its route leaves one short
+The block is not signed off. On the band grid's tile (``build/tile-s13a``) and the top's fifth ECO pass
+(``build/top-s9``), the top misses setup by 7.7 ps at SS on one endpoint (the DSP request valid into tile 3), and
+one pin is 12.2 ps over the slew limit; its hold is met in every mode and corner, and its LVS, parasitics and routing
+pass. The tile misses setup by 76.4 ps at SS, hold by 38.8 ps at FF, its slew limit on 206 pins and its IR share
+(0.496% against 0.4%), and its route leaves one short
 (``signoff run`` on each level, runs/tile_closure.rst, runs/top_closure.rst). The views handed off today serve
 floorplanning, pin and bump planning and early timing.
 
@@ -250,7 +250,7 @@ chain's last flop, so it is low whenever ``scan_en`` is low. While ``scan_en`` i
 off, so a shift leaves the arrays unchanged. The functional outputs are not defined during a shift, and a core reset
 and a ring reset must follow it before functional use. There is no at-speed capture. The routed top's netlist
 shifts through all 45 chains in simulation (``make sim``, third ECO pass with tile-s9, runs/top_closure.rst); hold
-in ``shift`` on the fourth pass still misses by 18.3 ps at FF on five of the spine's scan links (build/top-s8).
+in ``shift`` is met on the fifth pass (build/top-s9), whose netlist has not been simulated yet.
 
 
 Memory BIST over the ring

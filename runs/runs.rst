@@ -390,6 +390,16 @@ before the clock tree.
      - 0 (routing check passes)
      - LVS, parasitics, power and IR pass; 15 slew pins at SS
      - top_closure.rst
+   * - top-s9: fifth ECO pass (hold at 20 ps margin, slew drivers upsized, whole reroute) on tile-s13a, sign-off s9b
+     - smx_top
+     - ECO stage to GDS; sign-off (parasitics, slack, electrical, lvs; routing on its own)
+     - -7.7 (dsp_req_valid[3] into u_tile3)
+     - -8
+     - met in every mode and corner (worst +11.6)
+     - not run
+     - 0 (router and routing check)
+     - LVS, parasitics and routing pass; 1 slew pin at SS (332.2 ps); 700 hold buffers, 76 drivers upsized
+     - top_closure.rst
    * - tile-s10: repair on the global route, eight trials from tile-s9's tree
      - smx_tile
      - global route (long nets buffered, SLVT swaps with the tree held); not routed

@@ -180,7 +180,10 @@ top-eco4: top-eco3
 # at FF, so this pass repairs with a margin of 20 ps. Its slew repair left 15
 # pins of the banks' read data 0.7 to 3.5 ps over the 320 ps limit at SS
 # after the route, each behind a BUFx5 that fans out to the eight ports'
-# read selects; the drivers of pins over 300 ps take a larger drive.
+# read selects; the drivers of pins over 300 ps take a larger drive. On
+# top-s8 with tile-s13a's views: 700 hold buffers, 5 slew buffers and 76
+# drivers resized, 3,152 nets touched, and the whole route went 19,651, 4,579,
+# 4,243, 120, 6 and then no violation (5,921 s at 7 threads, build/top-s9).
 TOP_ECO5 = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_eco4.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco5.odb ECO_STAGE=8_eco5 \
   ECO_KEEPOUT_HALO=0.5 ECO_SLEW_MARGIN=20 ECO_SLEW_UPSIZE=300 ECO_HOLD_MARGIN=20 ECO_REROUTE=all
 
@@ -189,12 +192,9 @@ top-eco5: top-eco4
 	$(TOP_STAGE) $(TOP_BUILD)/8_eco5.odb $(TOP_BUILD)/8_eco4.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_CORNERS) -- \
 	  $(TOP_ECO5) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_eco5.log flow/common/eco.tcl
 
-# The final database comes from the fourth pass: the fifth has not yet run to
-# the end (its first run, beside two sign-off runs, was killed for memory in
-# its route's first round; build/top-s9).
 .PHONY: top-final
-top-final: top-eco4
-	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco4.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
+top-final: top-eco5
+	$(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/8_eco5.odb flow/smx_top/final.tcl $(TOP_KIT) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/9_final.log flow/smx_top/final.tcl
 
 # GDS: the cells', the tile's and the routed top's. The tech file names its

@@ -20,11 +20,12 @@ only across the queue's centre band, which the flow now builds (IR 0.496% on VDD
 0.4% all in two narrow strips of the band; setup -76.4 ps, hold -38.8 ps at FF, 206 slew pins, one M2 short and two
 M3 spacings left by its route, DRC passing). The tile's hold and slew need new cells after the route, and a route of
 only the touched nets drops every other net's wire, so that stage (`make tile-eco2`) routes the tile again as a whole
-and has not yet run to its end. The top's fourth ECO pass (build/top-s8) routes to no violation; on tile-s13a's views
-(build/top-s9) its sign-off reads setup -6.9 ps at SS on one endpoint (the DSP request valid into tile 3), hold met
-at SS and -18.3 ps at FF on five of the spine's scan links, 15 slew pins at SS, and LVS, parasitics, routing, power
-and a static IR drop of 1.57% (VDD) within the top's 2% share passing; clocks pass on the fourth pass and DRC was
-last judged on the third. A fifth ECO pass (`make top-eco5`: hold at a 20 ps margin, drivers of slew misses upsized, whole reroute) has not yet run to its end. Every tile placement is within 3% at 1.25 x peak (worst 1.86%,
+and has not yet run to its end. The top's fifth ECO pass (build/top-s9, on tile-s13a's views and layout) repaired hold with a 20 ps margin,
+upsized the drivers of slew misses and routed the whole top again to no violation. Its sign-off reads setup -7.7 ps
+at SS on one endpoint (the DSP request valid into tile 3, where the tile's view asks 124.4 ps of setup), hold met in
+every mode and corner, one pin 12.2 ps over the slew limit at SS, and LVS, parasitics and routing passing; power,
+IR (1.57% on VDD within the top's 2% share), clocks and DRC were last judged on the fourth pass's layout, where all
+but DRC passed and DRC was not finished. Every tile placement is within 3% at 1.25 x peak (worst 1.86%,
 build/top-s9 with tile-s13a). The latest netlists to pass the scan shift through every chain, the four-state
 simulations and BIST on all 16 banks are build/top-s7b's with tile-s9's, and `make handoff` built every view from
 them.
@@ -39,8 +40,8 @@ below called for no RTL change).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps on the thinned grid (build/tile-s10c) and -76.4 ps on the band grid (build/tile-s13a; first routed tile -255.9 ps); top -6.9 ps at sign-off on tile-s13a's views (build/top-s9, the fourth ECO pass: the DSP request valid into tile 3), -17.0 ps on tile-s10c's (build/top-s8); the same in `bist` | runs/tile_closure.rst, runs/top_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift` (build/tile-s10c), and -22.8 / -38.8 ps in `func`, -53.0 ps at FF in `shift` (build/tile-s13a), at sign-off, not repaired after the route; top met at SS and -18.3 ps at FF in every mode (build/top-s8 and top-s9), five of the spine's scan links | runs/tile_closure.rst, runs/top_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | tile -40.8 ps at sign-off after its SLVT swaps on the thinned grid (build/tile-s10c) and -76.4 ps on the band grid (build/tile-s13a; first routed tile -255.9 ps); top -7.7 ps at sign-off on one endpoint after the fifth ECO pass on tile-s13a's views (build/top-s9, the DSP request valid into tile 3), -17.0 ps after the fourth on tile-s10c's (build/top-s8) | runs/tile_closure.rst, runs/top_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | tile -9.0 ps at SS and -31.7 ps at FF in `func`, -62.8 ps at SS in `shift` (build/tile-s10c), and -22.8 / -38.8 ps in `func`, -53.0 ps at FF in `shift` (build/tile-s13a), at sign-off, not repaired after the route; top met at SS, TT and FF in every mode at sign-off (build/top-s9, fifth ECO pass, worst +11.6 ps) | runs/tile_closure.rst, runs/top_closure.rst |
 | tile IR drop within its share of 0.4% | 0.496% (VDD) and 0.499% (VSS) at sign-off on the workload's power on the band grid (build/tile-s13a; 25 and 22 pins over 0.4%, in two strips of the band); 0.688% and 0.538% on the thinned grid (build/tile-s10); the first pass's full grid read 0.29% | runs/tile_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
@@ -71,7 +72,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco`, `make tile-eco2`, `make top-eco` to `make top-eco5` | repair on a level's extracted routing: on the tile SLVT swaps alone (clock-tree trunks, then failing paths), which move no wire, and in `tile-eco2` (not yet in the chain to the final database) hold and slew repair with the whole tile routed again; on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
+| `make tile-eco`, `make tile-eco2`, `make top-eco` to `make top-eco5` | repair on a level's extracted routing: on the tile SLVT swaps alone (clock-tree trunks, then failing paths), which move no wire, and in `tile-eco2` (not yet in the chain to the final database) hold and slew repair with the whole tile routed again; on the top (the fifth pass gives the final database) SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
