@@ -20,3 +20,28 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable;
 
 endmodule
+
+// The same gate in the other thresholds. Setup swaps put the tile's return
+// gate in SLVT (tile-s13a), and its netlist then named a cell that the
+// benches had no model for.
+module ICGx1_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
