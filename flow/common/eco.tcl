@@ -116,8 +116,10 @@ if {[info exists ::env(ECO_RAIL_FEEDS)]} {
 if {[info exists ::env(ECO_SIZE_PORTS)]} {
   size_up_paths "paths from $::env(ECO_SIZE_PORTS)" $::env(ECO_SIZE_SLACK) 40 -from [get_ports $::env(ECO_SIZE_PORTS)]
 }
+# ECO_SIZE_FAILING is the slack target in ps: a whole reroute moves every
+# wire, so the sized paths are given a margin over the extracted estimate.
 if {[info exists ::env(ECO_SIZE_FAILING)]} {
-  size_up_paths "failing setup paths" 0 40
+  size_up_paths "failing setup paths" $::env(ECO_SIZE_FAILING) 40
   report_stage_timing ${stage}_sized {SS FF} $build/reports
 }
 

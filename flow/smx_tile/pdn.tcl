@@ -58,6 +58,9 @@ pdngen
 # band are thinned, and every other strap feeds every rail.
 set band_west 50.0
 set band_east 90.0
+if {[info exists ::env(TILE_STRAP_BAND)]} {
+  lassign $::env(TILE_STRAP_BAND) band_west band_east
+}
 proc thin_strap_vias {core strap_offset strap_pitch row_height band_west band_east} {
   set removed 0
   foreach net_name {VDD VSS} {

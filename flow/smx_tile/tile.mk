@@ -133,11 +133,18 @@ tile-eco: tile-route
 # of those nets alone, with the other nets' guides cleared, dropped the other
 # nets' wires; with every guide kept, its first round went over the whole
 # tile like a new route (25,869 violations at 80%, build/tile-eco2-test2).
-# The route stops after 34 rounds, as the route stage does.
+# The route stops after 34 rounds, as the route stage does. Ahead of the
+# hold and slew repair, the failing setup paths take SLVT and then larger
+# drivers on the extracted parasitics, to a slack of 10 ps, since the band
+# grid's route came out 107 ps slower than its global route and the swaps
+# alone left -76.4 ps with every cell on the failing paths SLVT
+# (tile-s13a); the paths from the DSP request valid are sized to 150 ps, as
+# in the swap stage, for the top's budget at that port.
 TILE_ECO2 = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BUILD)/8_eco.odb \
   ECO_OUTPUT=$(TILE_BUILD)/8_eco2.odb ECO_SDC=$(TILE_SDC) ECO_BUILD=$(TILE_BUILD) ECO_STAGE=8_eco2 \
   ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_SLEW_UPSIZE=288 \
-  ECO_SETUP_SLVT=0 ECO_REROUTE=all ECO_ROUTE_ROUNDS=34
+  ECO_SETUP_SLVT=1 ECO_SIZE_FAILING=10 ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 \
+  ECO_REROUTE=all ECO_ROUTE_ROUNDS=34
 
 .PHONY: tile-eco2
 tile-eco2: tile-eco

@@ -112,7 +112,7 @@ top-route: top-groute
 # Hold and setup repaired on the extracted routing, and the touched nets
 # routed again. Failing setup paths get SLVT swaps, then larger drivers.
 TOP_ECO_COMMON = ECO_CORNERS_KIT=flow/smx_top/corners.tcl ECO_SDC=$(TOP_SDC) ECO_BUILD=$(TOP_BUILD) \
-  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_SLVT=1 ECO_SIZE_FAILING=1
+  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_SLVT=1 ECO_SIZE_FAILING=0
 TOP_ECO = env $(TOP_ECO_COMMON) ECO_INPUT=$(TOP_BUILD)/8_route.odb ECO_OUTPUT=$(TOP_BUILD)/8_eco.odb ECO_STAGE=8_eco \
   ECO_CLOCK_LEAF_DISTANCE=30 ECO_REROUTE=all ECO_RAIL_FEEDS=flow/smx_top/rail_feeds.tcl
 TOP_ECO_SCRIPTS = flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl \
