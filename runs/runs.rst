@@ -5,6 +5,8 @@ Runs
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates,
 from OpenROAD in the flow; up to placement it is an estimate without a clock tree or extraction. Hold is not reported
 before the clock tree.
+IR figures from sign-off are at 1 x, the power of its workload run; those of ``make ir-per-placement`` are at 1.25 x
+peak.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +360,7 @@ before the clock tree.
      - not run
      - not run
      - not run
-     - 9.09 mW; IR VDD 0.686%, VSS 0.563% against 0.4%
+     - 9.09 mW; IR VDD 0.686%, VSS 0.563% at 1 x against 0.4%
      - tile_closure.rst
    * - top-s7: third ECO pass (leg repeaters, slew margin, whole reroute), sign-off s7 and s7b
      - smx_top
@@ -368,7 +370,7 @@ before the clock tree.
      - -1.4 (SS), -15.1 (FF), -42.1 (FF, shift)
      - not run
      - 1 (router and routing check, M2 spacing at the keep-out's east edge)
-     - LVS, parasitics, clocks and DRC pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% (pass)
+     - LVS, parasitics, clocks and DRC pass; 16 slew pins at SS; 108.8 mW; IR VDD 1.573%, VSS 1.420% at 1 x (pass)
      - top_closure.rst
    * - top-s8: fourth ECO pass (keep-out halo, hold on the extracted route, whole reroute), sign-off s8
      - smx_top
@@ -378,7 +380,7 @@ before the clock tree.
      - met (SS), -10.2 (TT), -18.3 (FF), the same in shift
      - not run
      - 0 (router and routing check)
-     - LVS, parasitics, routing, power and IR pass; 15 slew pins at SS; 108.9 mW; IR VDD 1.57%, VSS 1.42%
+     - LVS, parasitics, routing, power and IR pass; 15 slew pins at SS; 108.9 mW; IR VDD 1.57%, VSS 1.42% at 1 x
      - top_closure.rst
    * - top-s9: top-s8 on tile-s13a's views and layout, sign-off s9
      - smx_top
@@ -418,7 +420,7 @@ before the clock tree.
      - -36.0 (SS), -35.6 (FF) func; -62.7 (SS) shift
      - 0
      - 3 M3 spacings to the supply; DRC and LVS pass
-     - 5,170 of 28,218 cells SLVT; IR 0.688% VDD
+     - 5,170 of 28,218 cells SLVT; IR 0.688% VDD at 1 x
      - tile_closure.rst
    * - tile-s10b and s10c: trunks of the plain-register tree and of the return gate's branch in SLVT
      - smx_tile
@@ -488,7 +490,7 @@ before the clock tree.
      - -22.8 (SS), -38.8 (FF) in func; -53.0 (FF) in shift
      - -
      - 3 (a short on M2, two M3 spacings)
-     - 4,509 of 28,327 cells SLVT (15.9%); IR VDD 0.496%, VSS 0.499%; 206 slew pins at SS; clock slew 65.5 ps at TT
+     - 4,509 of 28,327 cells SLVT (15.9%); IR VDD 0.496%, VSS 0.499% at 1 x; 206 slew pins at SS; clock slew 65.5 ps at TT
      - tile_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
