@@ -50,9 +50,9 @@ figures before and after, and whether it is closed, with the run record and sect
      - build/signoff-s9b
      - top_closure.rst
    * - F8 ring-clock pin slew 188 ps
-     - closed on the fourth pass, not run on the fifth
-     - clocks check 24 of 24
-     - build/top-s8, build/signoff-s8-drc
+     - closed
+     - clocks check 24 of 24, worst clock-pin slew 52.9 ps at TT
+     - build/top-s9, build/signoff-s9c
      - top_closure.rst
    * - F9 scan ports without a buffer
      - closed
@@ -150,7 +150,8 @@ legalisation and the lower layers the router gave the clock, 84 um of M2 on the 
 (``ECO_CLOCK_LEAF_DISTANCE``), the second pass split clock nets with pins over 45 um from their driver inside the
 incremental global route, and the third pass put repeaters on the split's legs ('Second ECO pass', 'Third ECO pass
 (build/top-s7)'). The clocks check passed in build/signoff-s5b and build/signoff-s7, and 24 of 24 in
-build/signoff-s8-drc on the fourth pass. It was not run on the fifth pass.
+build/signoff-s8-drc on the fourth pass, and 24 of 24 on the fifth (build/signoff-s9c, worst clock-pin slew 52.9 ps
+at TT).
 
 **F9.** Since tile-s4 each of the tile's five scan inputs and five scan outputs gets a BUFx2 beside its pin after the
 re-stitch (FLW-0033), and ``scan_en`` had its buffer tree already (tile_closure.rst, section 'What was tried'). The
