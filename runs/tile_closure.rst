@@ -650,3 +650,38 @@ the detailed route of the band grid took 2 h 43 min (its first hour beside a 4-t
 1 h 26 min, and left the route 107 ps slower than its
 global route's estimate, and the swap-only ECO has no larger cell or buffer to give. The top's views are written from
 tile-s13a as well (``build/tile-s13a/smx_tile_*.lib``).
+
+Hold, slew and setup after the route (build/tile-s14, tile-s15)
+================================================================
+
+``make tile-eco2 TILE_BUILD=build/tile-s14 TILE_THREADS=11`` on tile-s13's swapped database first sized the failing
+setup paths on the extracted route to a slack of 10 ps (248 cells, and 3 on the paths from ``dsp_req_valid``), which
+took the estimate from -76.4 to -41.8 ps at SS. Slew repair then added 36 buffers and upsized 39 drivers, and hold
+repair at a 15 ps margin added 919 buffers. 4,135 nets were touched and the whole tile was routed again, 48,791
+violations after the first round and 6 from round 23 to the cap of 34 (9,005 s). ``make tile-eco3`` (SLVT swaps on
+the new extraction, now in the chain to the final database) and ``make tile-final`` followed, and ``signoff run
+signoff/smx_tile.toml -D build=build/tile-s14 --only ... --out build/signoff-tile-s14`` judged it. That run was
+stopped before clocks, drc and ir ended.
+
+.. code-block:: text
+
+   item         tile-s14                                              tile-s13a
+   slack        setup -57.2 ps at SS (67 endpoints)                   -76.4 ps (68)
+                hold -24.0 SS, -34.1 TT, -41.8 FF (xbar_rsp_data)      -22.8, -29.7, -38.8 ps
+   electrical   slew 47 pins at SS, 59 at TT, 71 at FF                 206, 81, 84
+   routing      three M2 shorts, three M3 spacings to VSS             one short, two spacings
+   lvs          the three shorts                                      the one short
+   power        pass                                                  pass
+   parasitics   pass                                                  pass
+
+The reroute again cost the sizing's gain: the extraction read -118.1 ps before the swaps against the -41.8 ps
+estimated after sizing. Every hold miss is the crossbar's response data into ``u_rob.return_data``. The return gate's
+trunk root drives four buffers over about 33 um of wire each way, whose delay does not shrink at FF as the cells'
+does, so those registers are clocked on time at SS but 45 ps after the tile's mean at FF, while the same paths keep
+only 37.4 ps of setup at SS. ``make tile-eco4`` (a repeater on each leg, ``ECO_CLOCK_SPLIT_NETS``) found 22 hold
+endpoints left after it, but its route of the 64 touched nets went over the whole tile again (48,471 violations after
+the first round) and was stopped; it is not in the chain.
+
+A grid that feeds the band's two IR strips again (band x = 59 to 85 um, ``TILE_STRAP_BAND``, build/tile-s15, through
+global route at 3 threads) overflowed 21 M4 gcell edges at x = 49.6 and 55.3 um and read setup -13.6 ps at SS
+(tile-s13: 3 edges, -3.1 ps), so the band grid stays as it is.

@@ -202,7 +202,7 @@ proc clock_buffer_after {net master name x y} {
   return $new_net
 }
 
-proc split_far_clock_sinks {distance master_name prefix} {
+proc split_far_clock_sinks {distance master_name prefix {only_nets {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set limit [expr {$distance * $dbu}]
@@ -213,7 +213,7 @@ proc split_far_clock_sinks {distance master_name prefix} {
   # Clock pins by net, traced from the clock ports through buffers,
   # inverters and clock gates. The pins judged are the sinks' (registers,
   # clock gates, SRAMs, tiles) and the inputs of buffers that a split put
-  # in; the tree's own trunks stay as built.
+  # in; the tree's own trunks stay as built, but for the nets named.
   set nets [dict create]
   set queue {}
   foreach port {clk ring_clk} {
@@ -235,7 +235,7 @@ proc split_far_clock_sinks {distance master_name prefix} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match *clksplit* [$inst getName]]
+      if {[string match *clksplit* [$inst getName]] || [$net getName] in $only_nets
           || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         dict lappend nets [$net getName] $iterm
       }
@@ -252,6 +252,9 @@ proc split_far_clock_sinks {distance master_name prefix} {
   set repeaters 0
   set split_nets 0
   foreach name [lsort [dict keys $nets]] {
+    if {[llength $only_nets] > 0 && $name ni $only_nets} {
+      continue
+    }
     set net [$block findNet $name]
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -348,7 +351,11 @@ if {[info exists ::env(ECO_CLOCK_LEAF_DISTANCE)]} {
   move_clock_leaves $::env(ECO_CLOCK_LEAF_DISTANCE)
 }
 if {[info exists ::env(ECO_CLOCK_SPLIT_DISTANCE)]} {
-  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L clksplit_${stage}
+  set split_nets {}
+  if {[info exists ::env(ECO_CLOCK_SPLIT_NETS)]} {
+    set split_nets $::env(ECO_CLOCK_SPLIT_NETS)
+  }
+  split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_DISTANCE) BUFx12_ASAP7_75t_L clksplit_${stage} $split_nets
 }
 # Slew repair with a margin, since the whole reroute moves wires: after the
 # second pass's reroute, 90 pins were over the limit at SS (build/top-s6).

@@ -152,14 +152,43 @@ tile-eco2: tile-eco
 	  flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_ECO2) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco2.log flow/common/eco.tcl
 
+# Setup swaps again on the extracted whole reroute of the hold and slew
+# stage, which moves no wire.
+TILE_ECO3 = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BUILD)/8_eco2.odb \
+  ECO_OUTPUT=$(TILE_BUILD)/8_eco3.odb ECO_SDC=$(TILE_SDC) ECO_BUILD=$(TILE_BUILD) ECO_STAGE=8_eco3 \
+  ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=10 ECO_SETUP_SLVT=1 \
+  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_REROUTE=none
+
+.PHONY: tile-eco3
+tile-eco3: tile-eco2
+	$(TILE_STAGE) $(TILE_BUILD)/8_eco3.odb $(TILE_BUILD)/8_eco2.odb $(TILE_SDC_ALL) \
+	  flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  $(TILE_ECO3) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco3.log flow/common/eco.tcl
+
+# The return gate's trunk on the extracted whole reroute: its root drives
+# the four buffers below it over about 33 um of wire each way, whose delay
+# does not shrink at FF as the cells' does, so the return registers were
+# clocked 45 ps after the tile's mean arrival at FF and on time at SS, and
+# hold from the crossbar's response data missed by 36.7 ps at FF with 37.4
+# ps of setup left at SS (build/tile-s14). Each leg gets a repeater, hold is
+# repaired again, and only the touched nets and those of the route's six
+# violations are routed again.
+TILE_ECO4 = env ECO_CORNERS_KIT=flow/common/asap7_corners.tcl ECO_INPUT=$(TILE_BUILD)/8_eco3.odb \
+  ECO_OUTPUT=$(TILE_BUILD)/8_eco4.odb ECO_SDC=$(TILE_SDC) ECO_BUILD=$(TILE_BUILD) ECO_STAGE=8_eco4 \
+  ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M2-M5 ECO_HOLD_MARGIN=10 ECO_SETUP_SLVT=0 \
+  ECO_CLOCK_SPLIT_DISTANCE=20 ECO_CLOCK_SPLIT_NETS=clknet_0_u_rob.return_clk \
+  ECO_ROUTE_REPORT=$(TILE_BUILD)/reports/8_eco2_drc.rpt ECO_REROUTE=touched ECO_ROUTE_ROUNDS=34
+
+.PHONY: tile-eco4
+tile-eco4: tile-eco3
+	$(TILE_STAGE) $(TILE_BUILD)/8_eco4.odb $(TILE_BUILD)/8_eco3.odb $(TILE_SDC_ALL) \
+	  flow/common/eco.tcl flow/common/path_repair.tcl flow/common/scan.tcl flow/common/extract.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
+	  $(TILE_ECO4) $(TILE_OPENROAD) -log $(TILE_BUILD)/8_eco4.log flow/common/eco.tcl
+
 # final database, netlist and parasitics
-# From the swap-only ECO: the hold and slew stage above has not yet run to
-# the end on a tile (its first whole run, on tile-s10c's swapped database
-# with 917 hold buffers, was stopped in its second route round, since at 4
-# threads the route would have run past the session; build/tile-s10d).
 .PHONY: tile-db
-tile-db: tile-eco
-	$(TILE_STAGE) $(TILE_BUILD)/final.odb $(TILE_BUILD)/8_eco.odb $(TILE_SDC_ALL) \
+tile-db: tile-eco3
+	$(TILE_STAGE) $(TILE_BUILD)/final.odb $(TILE_BUILD)/8_eco3.odb $(TILE_SDC_ALL) \
 	  flow/smx_tile/final.tcl flow/common/constraints.tcl $(TILE_CORNERS) -- \
 	  $(TILE_OPENROAD) -log $(TILE_BUILD)/9_final.log flow/smx_tile/final.tcl
 
