@@ -18,17 +18,19 @@ build/tile-s10c on the grid with thinned strap vias (setup -40.8 ps at SS, hold 
 clocks and DRC passing, static IR 0.688% against the tile's 0.4% share), and build/tile-s13a on the grid thinned
 only across the queue's centre band, which the flow now builds (IR 0.496% on VDD and 0.499% on VSS, the pins over
 0.4% all in two narrow strips of the band; setup -76.4 ps, hold -38.8 ps at FF, 206 slew pins, one M2 short and two
-M3 spacings left by its route, DRC passing). The tile's hold and slew need new cells after the route, and a route of
-only the touched nets drops every other net's wire, so that stage (`make tile-eco2`) routes the tile again as a whole
-and has not yet run to its end. The top's fifth ECO pass (build/top-s9, on tile-s13a's views and layout) repaired hold with a 20 ps margin,
+M3 spacings left by its route, DRC passing). The tile's final database now comes from `make tile-eco2` (setup sizing,
+hold and slew repair, and the whole tile routed again) and `make tile-eco3` (SLVT swaps): build/tile-s14 reads setup
+-57.2 ps, hold -24.0 ps at SS and -41.8 ps at FF (the crossbar's response data), 47 slew pins at SS and three M2
+shorts at sign-off, whose clocks, DRC and IR items were not run (runs/tile_closure.rst). The top has not yet been
+judged on tile-s14's views. The top's fifth ECO pass (build/top-s9, on tile-s13a's views and layout) repaired hold with a 20 ps margin,
 upsized the drivers of slew misses and routed the whole top again to no violation. Its sign-off reads setup -7.7 ps
 at SS on one endpoint (the DSP request valid into tile 3, where the tile's view asks 124.4 ps of setup), hold met in
-every mode and corner, one pin 12.2 ps over the slew limit at SS, and LVS, parasitics and routing passing; power,
-IR (1.57% on VDD within the top's 2% share), clocks and DRC were last judged on the fourth pass's layout, where all
-but DRC passed and DRC was not finished. Every tile placement is within 3% at 1.25 x peak (worst 1.86%,
+every mode and corner, one pin 12.2 ps over the slew limit at SS, and LVS, parasitics and routing passing; power
+(183.6 mW with the tiles counted), IR (1.648% on VDD at 1 x within the top's 2% share) and clocks pass on this pass
+too (build/signoff-s9c); DRC of the top has never run to its end. Every tile placement is within 3% at 1.25 x peak (worst 1.86%,
 build/top-s9 with tile-s13a). The latest netlists to pass the scan shift through every chain, the four-state
-simulations and BIST on all 16 banks are build/top-s7b's with tile-s9's, and `make handoff` built every view from
-them.
+simulations and BIST on all 16 banks are build/top-s9's with tile-s13a's (build/gatesim-s9); `make handoff` was last
+run on build/top-s7b with tile-s9.
 Every miss stands in signoff/pending with its figure. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan with the test or run for each finding is in [doc/design_review.rst](doc/design_review.rst).
@@ -72,7 +74,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco`, `make tile-eco2`, `make top-eco` to `make top-eco5` | repair on a level's extracted routing: on the tile SLVT swaps alone (clock-tree trunks, then failing paths), which move no wire, and in `tile-eco2` (not yet in the chain to the final database) hold and slew repair with the whole tile routed again; on the top (the fifth pass gives the final database) SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
+| `make tile-eco` to `make tile-eco3`, `make top-eco` to `make top-eco5` | repair on a level's extracted routing: on the tile SLVT swaps (clock-tree trunks, then failing paths), then in `tile-eco2` setup sizing, hold and slew repair with the whole tile routed again, and swaps once more in `tile-eco3` (`tile-eco4`, repeaters on the return gate's trunk, is defined but not in the chain); on the top (the fifth pass gives the final database) SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges, and the whole top routed again |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
