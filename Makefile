@@ -37,6 +37,7 @@ early-top: top-synth
 signoff: tile-signoff top-signoff
 	$(MAKE) sim sim-cases flat-timing ir-per-placement layout-targets sta-cases
 
+include flow/common/cases.mk
 include flow/smx_tile/tile.mk
 include flow/smx_top/top.mk
 include model/model.mk

@@ -130,27 +130,17 @@ $(HANDOFF_BUILD)/manifest.txt: $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HAND
 # Bad cases
 # Each case spoils one input of a check, in memory. The check must fail on it,
 # with the line that the case expects.
-define handoff_expect_failure
-@mkdir -p $(HANDOFF_CASES)
-@if $(2) > $(HANDOFF_CASES)/$(notdir $(1)).log 2>&1; then \
-  echo "$(1): passed, but it is a bad case"; exit 1; \
-fi; \
-expected="$$(sed -n 's/^# expect: //p' $(1))"; \
-if [ -z "$$expected" ] || ! grep -qF "$$expected" $(HANDOFF_CASES)/$(notdir $(1)).log; then \
-  echo "$(1): failed without '$$expected'"; exit 1; \
-fi; \
-echo "$(1): failed as expected ($$expected)"
-endef
+handoff_case = $(call expect_failure,$(1),$(2),$(HANDOFF_CASES))
 
 handoff-cases: $(patsubst tests/cases/%,handoff-case-%,$(wildcard tests/cases/handoff_*))
 
 # A Liberty case edits the model session at SS before the model is read
 handoff-case-handoff_liberty_%.tcl: tests/cases/handoff_liberty_%.tcl $(HANDOFF_WORK)/tile_SS_ports.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/smx_tile_$(corner).lib)
-	$(call handoff_expect_failure,tests/cases/handoff_liberty_$*.tcl,{ \
+	$(call handoff_case,tests/cases/handoff_liberty_$*.tcl,{ \
 	  $(call HANDOFF_MODEL_PORTS,$(HANDOFF_TILE)/smx_tile_SS.lib,$(HANDOFF_CASES)/liberty_$*.csv,$<) && \
 	  python3 flow/handoff/compare_ports.py SS $(HANDOFF_WORK)/tile_SS_ports.csv $(HANDOFF_CASES)/liberty_$*.csv; })
 
 handoff-case-handoff_gds_%.py: $(HANDOFF_TOP)/smx_top.gds $(HANDOFF_TILE)/smx_tile.gds $(HANDOFF_TILE)/smx_tile.lef
-	$(call handoff_expect_failure,tests/cases/$(@:handoff-case-%=%),$(HANDOFF_GDS_CHECK) \
+	$(call handoff_case,tests/cases/$(@:handoff-case-%=%),$(HANDOFF_GDS_CHECK) \
 	  --edit tests/cases/$(@:handoff-case-%=%))

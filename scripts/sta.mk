@@ -176,17 +176,7 @@ layout-targets: $(STA_TILE_DB) $(STA_TOP_DB) $(STA_TILE_PLACED_DB)
 # line that the case expects.
 STA_CASES := $(STA_BUILD)/cases/$(STA_STAGE)
 
-define sta_expect_failure
-@mkdir -p $(STA_CASES)
-@if $(2) > $(STA_CASES)/$(notdir $(1)).log 2>&1; then \
-  echo "$(1): passed, but it is a bad case"; exit 1; \
-fi; \
-expected="$$(sed -n 's/^# expect: //p' $(1))"; \
-if ! grep -qF "$$expected" $(STA_CASES)/$(notdir $(1)).log; then \
-  echo "$(1): failed without '$$expected'"; exit 1; \
-fi; \
-echo "$(1): failed as expected ($$expected)"
-endef
+sta_case = $(call expect_failure,$(1),$(2),$(STA_CASES))
 
 .PHONY: sta-cases
 sta-cases: $(patsubst tests/cases/%,sta-case-%,$(wildcard tests/cases/sta_*))
@@ -195,21 +185,21 @@ sta-case-sta_flat_%.tcl: $(STA_TOP_NETLIST) $(STA_TILE_NETLIST) $(subst %,SS,$(S
   $(STA_FLAT)/tile_func_SS.csv
 	@rm -rf $(STA_CASES)/flat_$* && mkdir -p $(STA_CASES)/flat_$*
 	@cp $(STA_FLAT)/tile_func_SS.csv $(STA_CASES)/flat_$*/
-	$(call sta_expect_failure,tests/cases/sta_flat_$*.tcl,{ \
+	$(call sta_case,tests/cases/sta_flat_$*.tcl,{ \
 	  $(call STA_SESSION,func,SS,$(STA_CASES)/flat_$*/func_SS,tests/cases/sta_flat_$*.tcl); \
 	  tclsh scripts/sta/flat_summary.tcl $(STA_CASES)/flat_$* func SS; })
 
 sta-case-sta_ir_%.tcl: $(STA_IR)/tile.csv
 	@mkdir -p $(STA_CASES)/ir_$*
-	$(call sta_expect_failure,tests/cases/sta_ir_$*.tcl,$(call STA_IR_TOP,tests/cases/sta_ir_$*.tcl,$(STA_CASES)/ir_$*))
+	$(call sta_case,tests/cases/sta_ir_$*.tcl,$(call STA_IR_TOP,tests/cases/sta_ir_$*.tcl,$(STA_CASES)/ir_$*))
 
 # The floorplan check on the final tile, where the scan ports have their buffers
 sta-case-sta_floorplan_tile_%.tcl:
-	$(call sta_expect_failure,tests/cases/sta_floorplan_tile_$*.tcl,\
+	$(call sta_case,tests/cases/sta_floorplan_tile_$*.tcl,\
 	  env CHECK_DB=$(STA_TILE_DB) CHECK_EDIT=tests/cases/sta_floorplan_tile_$*.tcl $(STA_FLOORPLAN) scripts/check_floorplan.tcl)
 
 sta-case-sta_layout_tile_%.tcl:
-	$(call sta_expect_failure,tests/cases/sta_layout_tile_$*.tcl,$(call STA_TARGETS,tile,tests/cases/sta_layout_tile_$*.tcl))
+	$(call sta_case,tests/cases/sta_layout_tile_$*.tcl,$(call STA_TARGETS,tile,tests/cases/sta_layout_tile_$*.tcl))
 
 sta-case-sta_layout_top_%.tcl:
-	$(call sta_expect_failure,tests/cases/sta_layout_top_$*.tcl,$(call STA_TARGETS,top,tests/cases/sta_layout_top_$*.tcl))
+	$(call sta_case,tests/cases/sta_layout_top_$*.tcl,$(call STA_TARGETS,top,tests/cases/sta_layout_top_$*.tcl))

@@ -266,30 +266,19 @@ tile-check: tile-place
 # Each case spoils the constraints or, in memory, the placed tile. The gate or
 # the check must fail on it, with the line that the case expects.
 TILE_GATE = env GATE_DB=$(TILE_BUILD)/5_gplace.odb $(TILE_OPENROAD) flow/common/gate.tcl
-TILE_CASE_LOG = $(TILE_BUILD)/$(notdir $(1)).log
-
-define tile_expect_failure
-@if $(2) > $(call TILE_CASE_LOG,$(1)) 2>&1; then \
-  echo "$(1): passed, but it is a bad case"; exit 1; \
-fi; \
-expected="$$(sed -n 's/^# expect: //p' $(1))"; \
-if ! grep -qF "$$expected" $(call TILE_CASE_LOG,$(1)); then \
-  echo "$(1): failed without '$$expected'"; exit 1; \
-fi; \
-echo "$(1): failed as expected ($$expected)"
-endef
+tile_case = $(call expect_failure,$(1),$(2),$(TILE_BUILD)/cases)
 
 .PHONY: tile-cases
 tile-cases: $(patsubst tests/cases/%,tile-case-%,$(wildcard tests/cases/smx_tile_*))
 
 tile-case-smx_tile_gate_%.sdc: tile-place
-	$(call tile_expect_failure,tests/cases/$(@:tile-case-%=%),env GATE_SDC=tests/cases/$(@:tile-case-%=%) $(TILE_GATE))
+	$(call tile_case,tests/cases/$(@:tile-case-%=%),env GATE_SDC=tests/cases/$(@:tile-case-%=%) $(TILE_GATE))
 
 tile-case-smx_tile_gate_%.tcl: tile-place
-	$(call tile_expect_failure,tests/cases/$(@:tile-case-%=%),env GATE_SDC=$(TILE_SDC) GATE_EDIT=tests/cases/$(@:tile-case-%=%) $(TILE_GATE))
+	$(call tile_case,tests/cases/$(@:tile-case-%=%),env GATE_SDC=$(TILE_SDC) GATE_EDIT=tests/cases/$(@:tile-case-%=%) $(TILE_GATE))
 
 tile-case-smx_tile_floorplan_%.tcl: tile-place
-	$(call tile_expect_failure,tests/cases/$(@:tile-case-%=%),env CHECK_EDIT=tests/cases/$(@:tile-case-%=%) $(TILE_CHECK))
+	$(call tile_case,tests/cases/$(@:tile-case-%=%),env CHECK_EDIT=tests/cases/$(@:tile-case-%=%) $(TILE_CHECK))
 
 .PHONY: tile-ci
 tile-ci: tile-gate tile-check tile-cases

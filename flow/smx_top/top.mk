@@ -247,30 +247,19 @@ top-check: top-place
 # Each case spoils the constraints or, in memory, the placed top. The gate or
 # the check must fail on it, with the line that the case expects. A gate case
 # that edits the database loads the top's views itself.
-TOP_CASE_LOG = $(TOP_BUILD)/$(notdir $(1)).log
-
-define top_expect_failure
-@if $(2) > $(call TOP_CASE_LOG,$(1)) 2>&1; then \
-  echo "$(1): passed, but it is a bad case"; exit 1; \
-fi; \
-expected="$$(sed -n 's/^# expect: //p' $(1))"; \
-if ! grep -qF "$$expected" $(call TOP_CASE_LOG,$(1)); then \
-  echo "$(1): failed without '$$expected'"; exit 1; \
-fi; \
-echo "$(1): failed as expected ($$expected)"
-endef
+top_case = $(call expect_failure,$(1),$(2),$(TOP_BUILD)/cases)
 
 .PHONY: top-cases
 top-cases: $(patsubst tests/cases/%,top-case-%,$(wildcard tests/cases/smx_top_*))
 
 top-case-smx_top_gate_%.sdc: top-place
-	$(call top_expect_failure,tests/cases/$(@:top-case-%=%),env GATE_SDC=tests/cases/$(@:top-case-%=%) GATE_EDIT=flow/smx_top/gate_views.tcl $(TOP_GATE) flow/common/gate.tcl)
+	$(call top_case,tests/cases/$(@:top-case-%=%),env GATE_SDC=tests/cases/$(@:top-case-%=%) GATE_EDIT=flow/smx_top/gate_views.tcl $(TOP_GATE) flow/common/gate.tcl)
 
 top-case-smx_top_gate_%.tcl: top-place
-	$(call top_expect_failure,tests/cases/$(@:top-case-%=%),env GATE_SDC=$(TOP_SDC) GATE_EDIT=tests/cases/$(@:top-case-%=%) $(TOP_GATE) flow/common/gate.tcl)
+	$(call top_case,tests/cases/$(@:top-case-%=%),env GATE_SDC=$(TOP_SDC) GATE_EDIT=tests/cases/$(@:top-case-%=%) $(TOP_GATE) flow/common/gate.tcl)
 
 top-case-smx_top_floorplan_%.tcl: top-place
-	$(call top_expect_failure,tests/cases/$(@:top-case-%=%),env CHECK_EDIT=tests/cases/$(@:top-case-%=%) $(TOP_CHECK))
+	$(call top_case,tests/cases/$(@:top-case-%=%),env CHECK_EDIT=tests/cases/$(@:top-case-%=%) $(TOP_CHECK))
 
 .PHONY: top-ci
 top-ci: top-gate top-check top-cases
