@@ -180,6 +180,22 @@ proc stitch_chains {clock indices chain_file} {
   }
 }
 
+# A level's chains: one on clk for each index in clk_indices and one on
+# ring_clk at ring_index, listed in chain_path. Every scan flop must land on
+# a chain.
+proc stitch_level_chains {chain_path clk_indices ring_index} {
+  set chain_file [open $chain_path w]
+  stitch_chains clk $clk_indices $chain_file
+  stitch_chains ring_clk [list $ring_index] $chain_file
+  close $chain_file
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in != "NULL" && [$scan_in getNet] == "NULL"} {
+      utl::error FLW 40 "[$inst getName] is on no chain"
+    }
+  }
+}
+
 # Scan ports behind a buffer
 # The flow's port buffers go in before the chains are stitched, so the scan
 # ports meet a scan flop, an AND gate or the scan enable's tree directly. A

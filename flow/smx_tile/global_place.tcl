@@ -34,15 +34,6 @@ global_placement -timing_driven -routability_driven -density 0.65
 # scan chains
 # Four chains on clk and one on ring_clk, stitched once the flops have their
 # places. Every scan flop must land on a chain.
-set chain_file [open $::env(TILE_BUILD)/5_scan_chains.txt w]
-stitch_chains clk {0 1 2 3} $chain_file
-stitch_chains ring_clk {4} $chain_file
-close $chain_file
-foreach inst [$block getInsts] {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in != "NULL" && [$scan_in getNet] == "NULL"} {
-    utl::error FLW 40 "[$inst getName] is on no chain"
-  }
-}
+stitch_level_chains $::env(TILE_BUILD)/5_scan_chains.txt {0 1 2 3} 4
 
 write_db $::env(TILE_BUILD)/5_gplace.odb

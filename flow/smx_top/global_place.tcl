@@ -59,16 +59,7 @@ global_placement -timing_driven -density 0.45
 # scan chains
 # Four chains on clk and one on ring_clk, the last five of the top's scan
 # ports. Every scan flop must land on a chain.
-set chain_file [open $::env(TOP_BUILD)/5_scan_chains.txt w]
-stitch_chains clk {40 41 42 43} $chain_file
-stitch_chains ring_clk {44} $chain_file
-close $chain_file
-foreach inst [$block getInsts] {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in != "NULL" && [$scan_in getNet] == "NULL"} {
-    utl::error FLW 40 "[$inst getName] is on no chain"
-  }
-}
+stitch_level_chains $::env(TOP_BUILD)/5_scan_chains.txt {40 41 42 43} 44
 buffer_scan_ports
 
 # repair and legalisation
