@@ -10,8 +10,14 @@ source [file dirname [info script]]/rc.tcl
 
 # clock tree
 # The platform estimates clock wires at M2's resistance. Our trunks run on M5,
-# which is less than half of that, so the tree is built for M5.
-set_wire_rc -clock -layer M5
+# which is less than half of that, so the tree is built for M5. A file of
+# values fitted to a routed tile (TILE_RC) gives the clock wire instead: on
+# tile-s17b the clock nets ran 58% on M4 and 37% on M5, and the routed, gated
+# branches came 40 ps later than the tree builder's estimate on M5 while the
+# plain registers' tree came 7 ps later (build/tile-s18a).
+if {![info exists ::env(TILE_LAYER_RC)] || $::env(TILE_LAYER_RC) eq ""} {
+  set_wire_rc -clock -layer M5
+}
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \

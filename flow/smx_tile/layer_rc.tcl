@@ -7,3 +7,5 @@ set_layer_rc -layer M3 -resistance 5.08790e-02 -capacitance 1.97667e-01
 set_layer_rc -layer M4 -resistance 3.82443e-02 -capacitance 2.61577e-01
 set_layer_rc -layer M5 -resistance 2.34120e-02 -capacitance 1.76642e-01
 set_wire_rc -signal -resistance 4.10498e-02 -capacitance 2.26177e-01
+# clock wire: M2 5%, M3 0%, M4 58%, M5 37% of the clock nets' length
+set_wire_rc -clock -resistance 3.38712e-02 -capacitance 2.29407e-01
