@@ -28,7 +28,7 @@ Ports of smx_top
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz. Every rule of this document except those under `Scan`_ is specified at 1.0 GHz.
    * - ``rst_n``
      - in
      - 1
@@ -295,8 +295,9 @@ and a later write acts at the next start.
 * ``BIST_INJECT`` bit b inverts the expected data of bank b in every pass, so a selected bank with its bit set reports
   a failure without a faulty array. It does not change what is written. The mask acts on every read as it stands, so
   it is written before the start and left alone while ``RUNNING`` is set.
-* After every core reset, the first after power-up included, ``ABORTED`` reads 1 until the next start is accepted. A
-  start that the core drops after a reset sets ``ABORTED`` and clears ``DONE`` (see `Resets`_).
+* After every core reset, the first after power-up included, ``ABORTED`` reads 1, and ``BIST_DONE`` and ``BIST_FAIL``
+  read 0, until the next start is accepted. A start that the core drops after a reset sets ``ABORTED`` and clears
+  ``DONE`` (see `Resets`_).
 
 For example, to test all banks with two passes and see bank 9 fail, the tester writes 0xFF to ``BIST_BANKS_LO`` and
 ``BIST_BANKS_HI``, 0x01 to ``BIST_PASSES``, 0x02 to ``BIST_INJECT_HI`` and 0x01 to ``BIST_CTRL``. When ``BIST_STATUS``
@@ -534,11 +535,13 @@ synchronised reset ends just after the second edge. The ready register resets to
 edge, so ``dsp_req_ready`` rises just after the third edge and the first request is transferred at the fourth edge at
 the earliest.
 
-While the ring is in reset its nodes drop every beat and ``ring_out_valid`` is low. Counting the first edge that
-samples ``ring_rst_n`` high as the first, the first beat is taken at the third ``ring_clk`` edge, and earlier beats
-are dropped. A tester that does not control setup against the rise starts its first frame at the fourth ``ring_clk``
-edge after the rise. A frame that is running when the nodes leave reset is dropped whole, together with every frame
-that follows it without a gap. A reset of one domain does not stop the other domain's port.
+Counting the first ``ring_clk`` edge that samples ``ring_rst_n`` low as the first, the ring's synchronous resets act at
+the third edge, and ``ring_out_valid`` is low from just after it. While the ring is in reset its nodes drop every beat
+and ``ring_out_valid`` is low. Counting the first edge that samples ``ring_rst_n`` high as the first, the first beat is
+taken at the third ``ring_clk`` edge, and earlier beats are dropped. A tester that does not control setup against the
+rise starts its first frame at the fourth ``ring_clk`` edge after the rise. A frame that is running when the nodes leave
+reset is dropped whole, together with every frame that follows it without a gap. A reset of one domain does not stop the
+other domain's port.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +651,7 @@ section `Tile pin budgets <plan.html#tile-pin-budgets>`__.
 
 The spine kills X, which then counts as denied, when ``xbar_req_dep`` is 1 and the port's request in cycle c-1 was not
 granted. The tile takes the returned word into its return register at the end of cycle c+2, and the response reaches
-the DSP port in cycle c+4.
+the DSP port in cycle c+4, or in the cycle after the port's previous response if that is later.
 
 The tile and the spine synchronise ``rst_n`` separately, so they can enter and leave reset one cycle apart. No request
 reaches the spine in that cycle, because a request needs three cycles from the DSP edge to R, and a grant or response

@@ -196,12 +196,14 @@ within each group, always within the issue rules. Every entry gets an allowance 
 reset 8) when it is written. The allowance drops by one for every cycle in which R holds a younger request of the port
 while the entry waits, and each step takes effect one cycle later. An entry whose allowance has reached 0 is forced
 whatever the predictor says, and the arbiter's waiting bits then bound its wait. A forced entry reaches R one cycle
-after its last step shows, so when younger loads reach R in consecutive cycles, exactly ``AGE_LIMIT`` + 2 of them are
-issued ahead of a waiting entry, the oldest first. With ``AGE_LIMIT`` at 0 the pick is strictly the oldest entry that
+after its last step shows. When younger loads reach R in consecutive cycles and the entry's bank stays predicted busy,
+an entry that was in R in cycle c and denied is in R again in cycle c + ``AGE_LIMIT`` + 4, after ``AGE_LIMIT`` + 3
+younger loads (``AGE_LIMIT`` of 1 or more). With ``AGE_LIMIT`` at 0 the pick is strictly the oldest entry that
 the rules allow. A new value applies to entries written after the change.
 
 The predictor takes a bank as busy after a busy hint from the spine or a denial of the port's own request there (a kill
-does not count). With ``PRED_EN`` cleared every bank is predicted free.
+does not count). A denial counts from the pick after the one made in the cycle in which it arrives. With ``PRED_EN``
+cleared every bank is predicted free.
 
 Queue depth
 -----------
