@@ -196,6 +196,36 @@ named by their testbench run, the models are in model/, and results are recorded
        back while a port waits, and the cut pass restarts at the next claim.
      - ``lock`` (two to four passes, timeouts of both parities below one pass and between one pass and the whole
        run), ``bist``
+   * - L1
+     - serious
+     - ``LOCK_TIMEOUT`` 0, two passes on one bank, and ports 2 and 6 each asking for that bank in every cycle. The
+       lock is taken back at T with a port waiting, and from then on one of the two is denied in every cycle, so a
+       waiting bit is always set. The engine claimed again only in a cycle with no port waiting, so it never did, and
+       ``BIST_STATUS`` still read ``RUNNING`` 60,000 cycles after the start.
+     - After a take-back the engine stays away from the bank for 64 cycles and then asks every cycle as requester 8,
+       so its waiting bit wins it the bank within one round. It claims again no later than 84 cycles after giving the
+       bank up, whatever the ports do.
+     - ``lock`` (two ports streaming loads and stores on a bank under test, the run must finish)
+   * - L2
+     - serious
+     - ``LOCK_TIMEOUT`` 0, four passes on one bank, and one port keeping two loads to it outstanding. The second load
+       is killed behind the first while the lock is on, so only the first sets a waiting bit. At T the first is
+       granted, the bank showed no waiting port in the next cycle, and the engine claimed again at once. The second
+       load waited for the whole new claim, 5,116 cycles, and every later load 5,120.
+     - The stay-away of L1. Every request waiting when the lock goes off is granted within one round, and the accesses
+       queued behind it follow within the 64 cycles, so a request is denied by one claim at most and a request that
+       is the only one waiting in its port's queue is granted within T + 40 cycles of its first ask.
+     - ``lock`` (one port with two and three loads queued to a bank under test, each within its bound)
+   * - L3
+     - moderate
+     - ``LOCK_TIMEOUT`` 7,783, four passes, one port waiting, and ``LOCK_TIMEOUT`` lowered to 2,589 when the claim is
+       about 4,500 cycles old, or a ring reset that restores the default 4,096 about 5,000 cycles into a claim at
+       8,969. The engine matched the claim's position against the timeout only for equality, so a timeout that moved
+       behind the claim was never reached, and the waiting load was answered after 10,237 cycles.
+     - The claim runs out when its position is at or past the timeout's, so a claim already older than a lowered T
+       ends at once and a waiting port is granted within the 16 ``ring_clk`` cycles of a ring write.
+     - ``lock`` (``LOCK_TIMEOUT`` lowered below the claim's age, and a ring reset during a claim older than 4,096
+       cycles)
 
 The first reading found the rest of the plan sound. The two-cycle loop keeps stores and same-address pairs in order
 through kills and re-issues, an uncontended load returns in 7 cycles, and conflict-free streams reach one access per

@@ -337,12 +337,22 @@ and odd passes 0xAAAA_AAAA_AAAA_AAAA, each with its complement. A claim clears e
 the test overwrites its words.
 
 The lock timeout bounds how long ports wait on a bank under test. It is counted from the claim, and its effective length
-is T = max(``LOCK_TIMEOUT``, 2,560) cycles, so a claim always completes at least one pass. When T runs out with a port
-waiting, the engine gives the bank up at once and the waiting ports are served first. The engine claims the bank again
-only when no port is waiting on it, and then restarts the pass that was cut from its first step. Passes already
-completed stay done, so every bank's run finishes. A port's wait on a locked bank is therefore at most T plus one round
-of the other requesters. The exact cycles are given in `Ports and registers, Lock timeout
-<interface.html#lock-timeout>`__.
+is T = max(``LOCK_TIMEOUT``, 2,560) cycles, so a claim always completes at least one pass. The engine compares the
+claim's age with T as the register stands in every cycle, so a claim that is already older than a newly lowered T, or
+than the default that a ring reset restores, runs out at once. When T runs out with a port waiting, the engine gives
+the bank up at once. It then leaves the bank alone for 64 cycles, in which the waiting ports are granted within one
+round and the accesses that each port had queued behind its waiting one can follow. After that the engine asks for the
+bank again as requester 8, like a port, and the waiting bit that it sets on a denial wins it the bank within one round
+however the ports ask. The new claim restarts the pass that was cut from its first step. Passes already completed stay
+done, so every bank's run finishes under any port traffic.
+
+Two bounds follow, with one round being at most 20 cycles (`Arbitration`_). The engine claims a taken-back bank again
+no later than 84 cycles after giving it up. A request that is the only one waiting in its port's queue asks at least
+every second cycle, so it is granted within one round of the lock going off, before the engine asks again. Such a
+request is therefore denied by one claim at most, and it is granted within T + 40 cycles of the first cycle in which it
+asks for the bank. The exact cycles are given in `Ports and registers, Lock timeout
+<interface.html#lock-timeout>`__, and the faults of the first re-claim rule are L1 and L2 of the `Design review
+<design_review.html>`__.
 
 In the first design a run was one pass, and T was never shorter than the test, so the timeout could never expire
 before the test ended and ``LOCK_TIMEOUT`` had no effect (`Design review <design_review.html>`__, I1). Up to four

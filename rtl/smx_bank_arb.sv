@@ -15,7 +15,6 @@ module smx_bank_arb (
   output logic [7:0] port_grant,
   output logic [8:0] grant_q,
   output logic       locked,
-  output logic       port_waiting,
   output logic       busy
 );
 
@@ -137,7 +136,5 @@ module smx_bank_arb (
       busy <= hint_enable & (grant[8] | |(request & ~grant));
     end
   end
-
-  assign port_waiting = |waiting[7:0];
 
 endmodule

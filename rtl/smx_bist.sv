@@ -2,9 +2,10 @@
 // and each bank runs BIST_PASSES + 1 March C- passes from its own claim, one
 // access a cycle while it holds the lock, with the read data compared one
 // cycle later. Even passes use the background 0 and odd passes 0xAAAA...,
-// each with its complement. When the lock timeout takes a bank back, the pass
-// that was cut starts over at the next claim, which waits until no port is
-// waiting there. Passes already completed are not repeated.
+// each with its complement. When the lock timeout takes a bank back, the engine
+// stays away from the bank for 64 cycles and then asks for it again like a
+// port, and the pass that was cut starts over at the new claim. Passes already
+// completed are not repeated.
 module smx_bist (
   input  logic              clk,
   input  logic              rst_n,
@@ -16,7 +17,6 @@ module smx_bist (
   input  logic [15:0]       lock_timeout,
   input  logic [15:0]       bank_active,
   input  logic [15:0]       bank_locked,
-  input  logic [15:0]       port_waiting,
   input  logic [1023:0]     bank_rdata,
   output logic [15:0]       claim,
   output logic [15:0]       last_next,
@@ -31,6 +31,9 @@ module smx_bist (
   localparam logic [11:0] LAST_STEP   = 12'd2559;
   localparam logic [15:0] MIN_TIMEOUT = 16'd2560;
 
+  // The lock is off from cycle L and the engine asks again from L + 64.
+  localparam logic [5:0]  HOLD_LAST   = 6'd62;
+
   logic        running;
   logic        done;
   logic        aborted;
@@ -39,7 +42,7 @@ module smx_bist (
   logic [1:0]  timeout_pass;
   logic [11:0] timeout_step;
   logic [15:0] pending;
-  logic [15:0] restart;
+  logic [15:0] holding;
   logic [15:0] last;
   logic [15:0] mismatch;
   logic [15:0] bank_done;
@@ -54,7 +57,8 @@ module smx_bist (
   // (T - 2) mod 2560 of pass (T - 2) / 2560 of the claim, so that step is
   // registered here, away from the per-bank counters. A timeout past four
   // passes is set to the last step of a fourth pass, which ends the run and
-  // the lock anyway, so it never runs out.
+  // the lock anyway, so it never runs out. The register can change under a
+  // claim, so the claim runs out at or past the step, never only on it.
   assign timeout = (lock_timeout > MIN_TIMEOUT) ? lock_timeout : MIN_TIMEOUT;
 
   always_ff @(posedge clk) begin
@@ -118,6 +122,7 @@ module smx_bist (
     logic        pass_end;
     logic        run_end;
     logic        timeout_hit;
+    logic [5:0]  hold_count;
     logic [3:0]  segment;
     logic        middle;
     logic        ones;
@@ -153,34 +158,49 @@ module smx_bist (
 
     // claim and lock
     // The arbiter holds the lock, from these flags for the next cycle. A bank
-    // that loses it before the end of its run goes back to pending, and its
-    // new claim waits until no port is waiting on the bank.
+    // that loses it before the end of its run goes back to pending and is
+    // held off for 64 cycles, long enough for every waiting port and the
+    // accesses queued behind them to be granted. The engine then waits for
+    // its grant like a port, so a stream of port requests cannot keep it out.
     assign pass_end = step == LAST_STEP;
     assign run_end = pass_end & (pass == final_pass);
     assign lock_lost = bank_active[b] & ~bank_locked[b];
-    assign timeout_hit = (claim_pass == timeout_pass) & (step == timeout_step);
+    assign timeout_hit = (claim_pass > timeout_pass) | ((claim_pass == timeout_pass) & (step >= timeout_step));
 
     assign last_next[b] = bank_locked[b] & (step == LAST_STEP - 12'd1) & (pass == final_pass);
     assign expired_next[b] = bank_locked[b] & (expired | timeout_hit);
-    assign claim[b] = pending[b] & ~(restart[b] & port_waiting[b]);
+    assign claim[b] = pending[b] & ~holding[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending[b] <= 1'b0;
-        restart[b] <= 1'b0;
+        holding[b] <= 1'b0;
         step <= '0;
         pass <= '0;
         claim_pass <= '0;
         expired <= 1'b0;
+        hold_count <= '0;
       end else begin
         if (accept) begin
           pending[b] <= bank_select[b];
-          restart[b] <= 1'b0;
         end else if (bank_active[b] & pending[b]) begin
           pending[b] <= 1'b0;
         end else if (lock_lost & ~run_end) begin
           pending[b] <= 1'b1;
-          restart[b] <= 1'b1;
+        end
+
+        if (accept) begin
+          holding[b] <= 1'b0;
+        end else if (lock_lost & ~run_end) begin
+          holding[b] <= 1'b1;
+        end else if (holding[b] & (hold_count == HOLD_LAST)) begin
+          holding[b] <= 1'b0;
+        end
+
+        if (lock_lost) begin
+          hold_count <= '0;
+        end else if (holding[b]) begin
+          hold_count <= hold_count + 6'd1;
         end
 
         if (bank_locked[b] & ~pass_end) begin

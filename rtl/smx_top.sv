@@ -73,7 +73,6 @@ module smx_top (
   logic [143:0]           bank_request;
   logic [127:0]           bank_grant;
   logic [143:0]           bank_grant_q;
-  logic [15:0]            bank_port_waiting;
   logic [15:0]            bank_active;
   logic [15:0]            bank_locked;
 
@@ -442,7 +441,6 @@ module smx_top (
     .port_grant   (bank_grant[7:0]),
     .grant_q      (bank_grant_q[8:0]),
     .locked       (bank_locked[0]),
-    .port_waiting (bank_port_waiting[0]),
     .busy         (tile_busy[0])
   );
 
@@ -456,7 +454,6 @@ module smx_top (
     .port_grant   (bank_grant[15:8]),
     .grant_q      (bank_grant_q[17:9]),
     .locked       (bank_locked[1]),
-    .port_waiting (bank_port_waiting[1]),
     .busy         (tile_busy[1])
   );
 
@@ -470,7 +467,6 @@ module smx_top (
     .port_grant   (bank_grant[23:16]),
     .grant_q      (bank_grant_q[26:18]),
     .locked       (bank_locked[2]),
-    .port_waiting (bank_port_waiting[2]),
     .busy         (tile_busy[2])
   );
 
@@ -484,7 +480,6 @@ module smx_top (
     .port_grant   (bank_grant[31:24]),
     .grant_q      (bank_grant_q[35:27]),
     .locked       (bank_locked[3]),
-    .port_waiting (bank_port_waiting[3]),
     .busy         (tile_busy[3])
   );
 
@@ -498,7 +493,6 @@ module smx_top (
     .port_grant   (bank_grant[39:32]),
     .grant_q      (bank_grant_q[44:36]),
     .locked       (bank_locked[4]),
-    .port_waiting (bank_port_waiting[4]),
     .busy         (tile_busy[4])
   );
 
@@ -512,7 +506,6 @@ module smx_top (
     .port_grant   (bank_grant[47:40]),
     .grant_q      (bank_grant_q[53:45]),
     .locked       (bank_locked[5]),
-    .port_waiting (bank_port_waiting[5]),
     .busy         (tile_busy[5])
   );
 
@@ -526,7 +519,6 @@ module smx_top (
     .port_grant   (bank_grant[55:48]),
     .grant_q      (bank_grant_q[62:54]),
     .locked       (bank_locked[6]),
-    .port_waiting (bank_port_waiting[6]),
     .busy         (tile_busy[6])
   );
 
@@ -540,7 +532,6 @@ module smx_top (
     .port_grant   (bank_grant[63:56]),
     .grant_q      (bank_grant_q[71:63]),
     .locked       (bank_locked[7]),
-    .port_waiting (bank_port_waiting[7]),
     .busy         (tile_busy[7])
   );
 
@@ -554,7 +545,6 @@ module smx_top (
     .port_grant   (bank_grant[71:64]),
     .grant_q      (bank_grant_q[80:72]),
     .locked       (bank_locked[8]),
-    .port_waiting (bank_port_waiting[8]),
     .busy         (tile_busy[8])
   );
 
@@ -568,7 +558,6 @@ module smx_top (
     .port_grant   (bank_grant[79:72]),
     .grant_q      (bank_grant_q[89:81]),
     .locked       (bank_locked[9]),
-    .port_waiting (bank_port_waiting[9]),
     .busy         (tile_busy[9])
   );
 
@@ -582,7 +571,6 @@ module smx_top (
     .port_grant   (bank_grant[87:80]),
     .grant_q      (bank_grant_q[98:90]),
     .locked       (bank_locked[10]),
-    .port_waiting (bank_port_waiting[10]),
     .busy         (tile_busy[10])
   );
 
@@ -596,7 +584,6 @@ module smx_top (
     .port_grant   (bank_grant[95:88]),
     .grant_q      (bank_grant_q[107:99]),
     .locked       (bank_locked[11]),
-    .port_waiting (bank_port_waiting[11]),
     .busy         (tile_busy[11])
   );
 
@@ -610,7 +597,6 @@ module smx_top (
     .port_grant   (bank_grant[103:96]),
     .grant_q      (bank_grant_q[116:108]),
     .locked       (bank_locked[12]),
-    .port_waiting (bank_port_waiting[12]),
     .busy         (tile_busy[12])
   );
 
@@ -624,7 +610,6 @@ module smx_top (
     .port_grant   (bank_grant[111:104]),
     .grant_q      (bank_grant_q[125:117]),
     .locked       (bank_locked[13]),
-    .port_waiting (bank_port_waiting[13]),
     .busy         (tile_busy[13])
   );
 
@@ -638,7 +623,6 @@ module smx_top (
     .port_grant   (bank_grant[119:112]),
     .grant_q      (bank_grant_q[134:126]),
     .locked       (bank_locked[14]),
-    .port_waiting (bank_port_waiting[14]),
     .busy         (tile_busy[14])
   );
 
@@ -652,7 +636,6 @@ module smx_top (
     .port_grant   (bank_grant[127:120]),
     .grant_q      (bank_grant_q[143:135]),
     .locked       (bank_locked[15]),
-    .port_waiting (bank_port_waiting[15]),
     .busy         (tile_busy[15])
   );
 
@@ -871,7 +854,6 @@ module smx_top (
     .lock_timeout  (lock_timeout),
     .bank_active   (bank_active),
     .bank_locked   (bank_locked),
-    .port_waiting  (bank_port_waiting),
     .bank_rdata    (sram_rdata),
     .claim         (bist_claim),
     .last_next     (bist_last),

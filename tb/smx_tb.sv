@@ -81,6 +81,10 @@ module smx_tb;
   bit           decoy [NUM_PORTS];
   longint       last_response [NUM_PORTS];
 
+  // background requests of the lock run
+  bit           stream_on   [NUM_PORTS];
+  int           stream_tags [NUM_PORTS][$];
+
   // last BIST start
   longint bist_started;
   int     bist_passes_started;
@@ -201,7 +205,7 @@ module smx_tb;
       "order":      limit_us = 50.0;
       "bist",
       "ring":       limit_us = 60.0;
-      "lock":       limit_us = 120.0;
+      "lock":       limit_us = 250.0;
       "random":     limit_us = 120.0;
       default:      limit_us = 150.0;
     endcase
@@ -262,6 +266,7 @@ module smx_tb;
       accepted_count[p] = 0;
       decoy[p]          = 1'b0;
       last_response[p]  = 0;
+      stream_on[p]      = 1'b0;
     end
   end
 
@@ -690,9 +695,14 @@ module smx_tb;
     bist_go();
   endtask
 
+  // After a take-back the engine stays away for 64 cycles and then wins the
+  // bank within one round.
+  localparam int RECLAIM_MIN = 64;
+  localparam int RECLAIM_MAX = RECLAIM_MIN + ARB_ROUND;
+
   // Longest run of the last start: every pass cut once by the timeout.
   function automatic int bist_limit();
-    return bist_passes_started * (2 * effective_timeout(model.lock_timeout()) + 4 * ARB_ROUND) + 3000;
+    return bist_passes_started * (2 * effective_timeout(model.lock_timeout()) + RECLAIM_MAX) + 3000;
   endfunction
 
   task automatic bist_wait(int limit_cycles, output logic [7:0] status);
@@ -839,6 +849,41 @@ module smx_tb;
   task automatic stream_loads(int port, int bank, int count);
     for (int i = 0; i < count; i++)
       void'(issue(port, OP_LOAD, own_addr(port, i % 24, bank), '0));
+  endtask
+
+  // A request to the bank in every cycle until stream_on drops. With no
+  // stores the loads read one word, so they keep their order and each
+  // response is four cycles after its grant.
+  task automatic stream_bank(int port, int bank, int store_pct);
+    int          tag;
+    logic [1:0]  op;
+    logic [11:0] addr;
+    stream_tags[port].delete();
+    while (stream_on[port]) begin
+      while (pending[port].size() < 4) begin
+        op   = $urandom_range(99) < store_pct ? OP_STORE : OP_LOAD;
+        addr = store_pct == 0 ? own_addr(port, 0, bank) : {8'($urandom), 4'(bank)};
+        tag  = issue(port, op, addr, random_data());
+        if (op == OP_LOAD)
+          stream_tags[port].push_back(tag);
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  // A new load to the bank whenever fewer than count are unanswered, until
+  // stream_on drops.
+  task automatic keep_loads(int port, int bank, int count);
+    int index;
+    index = 0;
+    stream_tags[port].delete();
+    while (stream_on[port]) begin
+      if (pending[port].size() + outstanding[port].size() < count) begin
+        stream_tags[port].push_back(issue(port, OP_LOAD, own_addr(port, index % 24, bank), '0));
+        index++;
+      end
+      @(cycle_done);
+    end
   endtask
 
   // Every port reads back its own words in the banks of the mask.
@@ -1148,17 +1193,22 @@ module smx_tb;
 
   // Ports 4 to 7 at AGE_LIMIT 0 each hold a load at bank 12 with 16, 12, 8
   // or 4 stores behind it, then loads at banks 13 and 15, then twenty loads
-  // to idle banks. A timeout of one pass cuts all three claims while port 2
-  // waits at banks 13 and 15, so bank 12 drains and banks 13 and 15 are
-  // claimed again before the tiles ask for them. The two held loads are then
-  // the oldest entries, at a different depth of each queue, and no younger
-  // load may pass them.
+  // to idle banks. When bank 12 lets the ports go, the pair must meet claims
+  // younger than T, since an older claim ends at its first denial. At a
+  // timeout of one pass, port 2 waits at bank 12 from the start, so bank 12
+  // is cut after one pass, and the ports fill their queues behind its second
+  // claim. Banks 13 and 15 keep their first claims until port 2 asks for
+  // them halfway through that second claim, and the engine claims them
+  // again long before bank 12 lets go. The two held loads are then the
+  // oldest entries, at a different depth of each queue, and no younger load
+  // may pass them.
   task automatic conflict_deep_pair();
     logic [11:0] words        [4][20];
     logic [63:0] first_value  [4][20];
     logic [63:0] second_value [4][20];
     int          tags         [4][20];
     int          cut_tag;
+    int          held_tag;
     int          ring_tag;
     int          port;
     int          early;
@@ -1186,14 +1236,16 @@ module smx_tb;
     wait_idle();
 
     stuck_limit = 3 * MARCH_ACCESSES + 2000;
-    bist_start(16'hB000, 16'h0000, 2);
+    bist_start(16'hB000, 16'h0000, 3);
     while (edge_count < bist_started + 150)
       @(cycle_done);
-    cut_tag = issue(2, OP_LOAD, own_addr(2, 12, 13), '0);
-    void'(issue(2, OP_LOAD, own_addr(2, 12, 15), '0));
+    cut_tag = issue(2, OP_LOAD, own_addr(2, 12, 12), '0);
+    wait_result(cut_tag, data);
+    cycles(RECLAIM_MAX + 20);
+    held_tag = 0;
     for (int i = 0; i < 4; i++) begin
       port = 4 + i;
-      void'(issue(port, OP_LOAD, own_addr(port, 12, 12), '0));
+      held_tag = issue(port, OP_LOAD, own_addr(port, 12, 12), '0);
       for (int s = 0; s < 16 - 4 * i; s++)
         void'(issue(port, OP_STORE, own_addr(port, 20 + s / 12, s % 12), random_data()));
       void'(issue(port, OP_LOAD, own_addr(port, 12, 13), '0));
@@ -1201,9 +1253,12 @@ module smx_tb;
       for (int k = 0; k < 20; k++)
         tags[i][k] = issue(port, OP_LOAD, words[i][k], '0, 1'b1);
     end
+    cycles(1200);
+    void'(issue(2, OP_LOAD, own_addr(2, 12, 13), '0));
+    void'(issue(2, OP_LOAD, own_addr(2, 12, 15), '0));
 
-    // overwrite well after the cut, long before the second claims end
-    wait_result(cut_tag, data);
+    // overwrite well after bank 12 lets go, long before the pair is served
+    wait_result(held_tag, data);
     cycles(300);
     for (int i = 0; i < 4; i++)
       for (int k = 0; k < 20; k++)
@@ -1846,14 +1901,22 @@ module smx_tb;
   endtask
 
   // Ports waiting on a bank under test, for runs of two to four passes and
-  // lock timeouts that cut them, below and above the shortest timeout.
+  // lock timeouts that cut them, below and above the shortest timeout,
+  // ports that keep asking after a take-back, and timeouts that fall below
+  // the age of a claim.
   task automatic test_lock();
     stuck_limit = 4 * MARCH_ACCESSES + 2000;
     fill(16'h0F00, 2);
+    lock_example();
     lock_case(4, 16'd1000);
     lock_case(2, 16'd3001);
     lock_case(3, 16'd6000);
     lock_case(4, 16'd8999);
+    lock_two_streams(5);
+    lock_queued_loads(3, 7, 2);
+    lock_queued_loads(5, 2, 3);
+    lock_timeout_lowered(1, 12);
+    lock_ring_reset(4, 14);
     lock_every_port(0, 3);
     lock_every_port(3, 3);
     lock_every_port(6, 2);
@@ -1864,14 +1927,17 @@ module smx_tb;
   // Every port waiting alone on every bank at a timeout of 3001 cycles, which
   // cuts each claim but the last in the middle of a pass. The waiter must be
   // served at the timeout, not at the end of the pass before it and not after
-  // the next claim. A claim follows the last waiter's grant by one to three
-  // cycles.
+  // the next claim. The next claim comes 64 to 84 cycles after the lock goes
+  // off, so from one answer on a bank to the next there are T + 44 to
+  // T + 104 cycles.
   task automatic lock_every_port(int first, int rotations);
     int          timeout_cycles;
     int          tags [$];
     int          port;
     longint      earliest;
     longint      latest;
+    longint      answered;
+    longint      previous [NUM_BANKS];
     logic [7:0]  status;
     logic [15:0] done;
     logic [15:0] fails;
@@ -1881,21 +1947,28 @@ module smx_tb;
     set_lock_timeout(16'(timeout_cycles));
     bist_start(16'hFFFF, 16'h0000, rotations + 1);
     for (int r = 0; r < rotations; r++) begin
-      while (edge_count < bist_started + r * (timeout_cycles + 5) + 200)
+      while (edge_count < bist_started + r * (timeout_cycles + RECLAIM_MIN) + 200)
         @(cycle_done);
       tags.delete();
       for (int b = 0; b < NUM_BANKS; b++) begin
         port = (b + first + r) % NUM_PORTS;
         tags.push_back(issue(port, OP_LOAD, own_addr(port, 0, b), '0));
       end
-      earliest = bist_started - 90 + longint'(r) * (timeout_cycles + 1) + timeout_cycles + 4;
-      latest   = bist_started + 75 + longint'(r) * (timeout_cycles + 3) + timeout_cycles + ARB_ROUND + 4;
+      earliest = bist_started - 90 + longint'(r) * (timeout_cycles + RECLAIM_MIN) + timeout_cycles + 4;
+      latest   = bist_started + 75 + longint'(r) * (timeout_cycles + RECLAIM_MAX) + timeout_cycles +
+                 ARB_ROUND + 4;
       foreach (tags[b]) begin
         wait_result(tags[b], data);
-        if (result_edge[tags[b]] < earliest || result_edge[tags[b]] > latest)
+        answered = result_edge[tags[b]];
+        if (answered < earliest || answered > latest)
           fail($sformatf("claim %0d: port %0d waiting alone on bank %0d answered in cycle %0d, %s %0d to %0d",
-                         r, (b + first + r) % NUM_PORTS, b, result_edge[tags[b]], "expected",
-                         earliest, latest));
+                         r, (b + first + r) % NUM_PORTS, b, answered, "expected", earliest, latest));
+        if (r > 0 && (answered < previous[b] + timeout_cycles + RECLAIM_MIN - ARB_ROUND ||
+                      answered > previous[b] + timeout_cycles + RECLAIM_MAX + ARB_ROUND))
+          fail($sformatf("claim %0d: bank %0d answered its waiter %0d cycles after the claim before, %s %0d to %0d",
+                         r, b, answered - previous[b], "expected", timeout_cycles + RECLAIM_MIN - ARB_ROUND,
+                         timeout_cycles + RECLAIM_MAX + ARB_ROUND));
+        previous[b] = answered;
       end
     end
     bist_wait(bist_limit(), status);
@@ -1909,11 +1982,13 @@ module smx_tb;
   // Port 6 streams into bank 9, so the gaps in its responses time each claim
   // to the cycle. It is granted in the cycle before a claim, and once denied
   // it asks only in every second cycle, so after a timeout of T it is
-  // granted in cycle T of the claim when T is even and T + 1 when odd.
+  // granted in cycle T of the claim when T is even and T + 1 when odd. The
+  // next claim starts 64 to 84 cycles after the lock goes off.
   task automatic lock_case(int passes, logic [15:0] timeout);
     int          stream [$];
     int          waiters [$];
     longint      gaps [$];
+    longint      gap_starts [$];
     longint      claim;
     longint      gap;
     longint      other;
@@ -1965,7 +2040,7 @@ module smx_tb;
     // a bank 9 that was cut.
     bank_9_end = 0;
     for (left = passes; left * MARCH_ACCESSES > timeout_cycles; left -= timeout_cycles / MARCH_ACCESSES)
-      bank_9_end += timeout_cycles + 2;
+      bank_9_end += timeout_cycles + RECLAIM_MIN;
     bank_9_end += left * MARCH_ACCESSES;
     if (bank_9_end > passes * MARCH_ACCESSES + 300) begin
       while (edge_count < claim + passes * MARCH_ACCESSES + 140)
@@ -1987,8 +2062,10 @@ module smx_tb;
     // one gap for each claim, a full timeout for each cut one
     for (int i = 1; i < stream.size(); i++) begin
       gap = result_edge[stream[i]] - result_edge[stream[i - 1]];
-      if (gap > 100)
+      if (gap > 100) begin
         gaps.push_back(gap);
+        gap_starts.push_back(result_edge[stream[i - 1]]);
+      end
     end
     seen = "";
     foreach (gaps[k])
@@ -2005,6 +2082,10 @@ module smx_tb;
         if (gaps[k] != timeout_cycles + 1 + timeout_cycles % 2)
           fail($sformatf("timeout %0d: claim %0d held port 6 off for %0d cycles, expected %0d", timeout,
                          k, gaps[k], timeout_cycles + 1 + timeout_cycles % 2));
+        other = k + 1 < gaps.size() ? gap_starts[k + 1] - gap_starts[k] - timeout_cycles : -1;
+        if (k + 1 < gaps.size() && (other < RECLAIM_MIN || other > RECLAIM_MAX))
+          fail($sformatf("timeout %0d: claim %0d started %0d cycles after the lock went off, expected %0d to %0d",
+                         timeout, k + 1, other, RECLAIM_MIN, RECLAIM_MAX));
         left -= timeout_cycles / MARCH_ACCESSES;
       end else begin
         if (gaps[k] < left * MARCH_ACCESSES + 1 || gaps[k] > left * MARCH_ACCESSES + 3)
@@ -2017,6 +2098,344 @@ module smx_tb;
       end
     end
     read_back(16'h0E00, 2);
+  endtask
+
+  // Stretches of more than 100 cycles without a response to any of the
+  // tags, each as the cycle of the response before it and its length.
+  task automatic response_gaps(int tags [$], output longint starts [$], output longint lengths [$]);
+    longint edges [$];
+    foreach (tags[i])
+      if (result_edge.exists(tags[i]))
+        edges.push_back(result_edge[tags[i]]);
+    edges.sort();
+    starts.delete();
+    lengths.delete();
+    for (int i = 1; i < edges.size(); i++) begin
+      if (edges[i] - edges[i - 1] > 100) begin
+        starts.push_back(edges[i - 1]);
+        lengths.push_back(edges[i] - edges[i - 1]);
+      end
+    end
+  endtask
+
+  // The example of the lock timeout section: two passes, LOCK_TIMEOUT 3000
+  // and port 2 streaming one word of bank 4 throughout. Port 2 is granted
+  // in the cycle before the first claim and asks in the claim's even cycles.
+  // It is never denied between the claims, so when the engine asks again in
+  // cycle 3064 it is the first present requester after the pointer and wins
+  // at once. A second claim of one pass can only finish the run if the first
+  // completed its pass.
+  task automatic lock_example();
+    longint      starts [$];
+    longint      lengths [$];
+    longint      claim;
+    longint      second;
+    int          served;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    set_lock_timeout(16'd3000);
+    bist_setup(16'h0010, 16'h0000, 2);
+    stream_on[2] = 1'b1;
+    fork
+      stream_bank(2, 4, 0);
+    join_none
+    cycles(50);
+    bist_go();
+    bist_wait(bist_limit(), status);
+    stream_on[2] = 1'b0;
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== 16'h0010 || fails !== 16'h0000)
+      fail($sformatf("lock example: BIST status %h, done %h, fail %h", status, done, fails));
+    wait_idle();
+    model.bist_finished(16'h0010);
+
+    response_gaps(stream_tags[2], starts, lengths);
+    if (starts.size() != 2) begin
+      fail($sformatf("lock example: port 2 was held off %0d times, expected twice", starts.size()));
+      return;
+    end
+    claim  = starts[0] - 3;
+    second = starts[1] - 3 - claim;
+    served = 0;
+    foreach (stream_tags[2][i])
+      if (result_edge[stream_tags[2][i]] > starts[0] && result_edge[stream_tags[2][i]] <= starts[1])
+        served++;
+    $display("lock example: port 2 granted again in cycle %0d, %0d grants, second claim in cycle %0d, %s %0d",
+             starts[0] + lengths[0] - 4 - claim, served, second, "port 2 granted again in cycle",
+             starts[1] + lengths[1] - 4 - claim);
+    if (starts[0] + lengths[0] - 4 - claim != 3000)
+      fail($sformatf("lock example: port 2 granted again in cycle %0d of the first claim, expected 3000",
+                     starts[0] + lengths[0] - 4 - claim));
+    if (served != RECLAIM_MIN)
+      fail($sformatf("lock example: port 2 granted %0d times between the claims, expected %0d (cycles 3000 to 3063)",
+                     served, RECLAIM_MIN));
+    if (second != 3000 + RECLAIM_MIN)
+      fail($sformatf("lock example: second claim in cycle %0d, expected %0d", second, 3000 + RECLAIM_MIN));
+    if (lengths[1] != MARCH_ACCESSES + 1)
+      fail($sformatf("lock example: second claim held port 2 off for %0d cycles, expected %0d (one whole pass)",
+                     lengths[1], MARCH_ACCESSES + 1));
+  endtask
+
+  // Ports 2 and 6 offer a load or a store to random rows of a bank under
+  // test in every cycle, so once the lock is off one of them waits in every
+  // cycle. At T = 2560 the first claim is cut right after the first pass.
+  // The engine must claim again within 84 cycles and run the second pass
+  // whole while both ports keep streaming. The run must then be seen done
+  // within the limit of check_run_time, plus one round for the first claim
+  // and 84 cycles for the second.
+  task automatic lock_two_streams(int bank);
+    int          tags [$];
+    longint      starts [$];
+    longint      lengths [$];
+    longint      limit;
+    longint      took;
+    longint      between;
+    bit          in_time;
+    logic [15:0] banks;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    banks = 16'(1 << bank);
+    set_lock_timeout(16'd0);
+    bist_setup(banks, 16'h0000, 2);
+    stream_on[2] = 1'b1;
+    stream_on[6] = 1'b1;
+    fork
+      stream_bank(2, bank, 50);
+      stream_bank(6, bank, 50);
+    join_none
+    cycles(50);
+    bist_go();
+
+    limit  = 2 * MARCH_ACCESSES + ARB_ROUND + RECLAIM_MAX + 700;
+    status = '0;
+    while (edge_count - bist_started < limit && status[STATUS_DONE] !== 1'b1 &&
+           status[STATUS_ABORTED] !== 1'b1)
+      read_status(status);
+    took    = edge_count - bist_started;
+    in_time = status === 8'h02;
+    if (!in_time)
+      fail($sformatf("ports 2 and 6 streaming on bank %0d: BIST status %h %0d cycles after the start, %s %0d",
+                     bank, status, took, "expected done within", limit));
+    else if (took < 2 * MARCH_ACCESSES + RECLAIM_MIN - 150)
+      fail($sformatf("ports 2 and 6 streaming on bank %0d: BIST done only %0d cycles after the start", bank,
+                     took));
+    stream_on[2] = 1'b0;
+    stream_on[6] = 1'b0;
+    if (!in_time)
+      bist_wait(bist_limit(), status);
+    read_masks(done, fails);
+    if (done !== banks || fails !== 16'h0000)
+      fail($sformatf("ports 2 and 6 streaming on bank %0d: BIST done %h, fail %h", bank, done, fails));
+    wait_idle();
+    model.bist_finished(banks);
+
+    // the claims as stretches without a load response on either port
+    tags = stream_tags[2];
+    foreach (stream_tags[6][i])
+      tags.push_back(stream_tags[6][i]);
+    response_gaps(tags, starts, lengths);
+    $display("ports 2 and 6 streaming on bank %0d: BIST done after %0d cycles, %0d claims", bank, took,
+             starts.size());
+    if (!in_time)
+      return;
+    if (starts.size() != 2) begin
+      fail($sformatf("ports 2 and 6 streaming on bank %0d: %0d claims, expected a cut one and a whole one",
+                     bank, starts.size()));
+    end else begin
+      between = starts[1] - starts[0] - lengths[0];
+      if (lengths[0] <= MARCH_ACCESSES || lengths[1] <= MARCH_ACCESSES)
+        fail($sformatf("ports 2 and 6 streaming on bank %0d: claims of %0d and %0d cycles, expected a pass each",
+                       bank, lengths[0], lengths[1]));
+      if (between > RECLAIM_MAX - 1)
+        fail($sformatf("ports 2 and 6 streaming on bank %0d: the ports were served for %0d cycles between claims",
+                       bank, between));
+    end
+  endtask
+
+  // A port keeps count loads to a bank under test unanswered, and no other
+  // port uses the bank. At T = 2560 each of the four passes is a claim, and
+  // three are cut. When the lock goes off the port's waiting loads are
+  // granted a round apart, all before the engine asks again, so a load waits
+  // for one claim at most: three cycles to its first ask, T, a round for each
+  // of the port's loads up to itself, and four cycles to its response.
+  task automatic lock_queued_loads(int port, int bank, int count);
+    logic [15:0] banks;
+    int          bound;
+    int          late;
+    int          tag;
+    longint      worst;
+    longint      took;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    banks = 16'(1 << bank);
+    set_lock_timeout(16'd0);
+    bist_setup(banks, 16'h0000, MAX_PASSES);
+    stream_on[port] = 1'b1;
+    fork
+      keep_loads(port, bank, count);
+    join_none
+    cycles(20);
+    bist_go();
+    bist_wait(bist_limit(), status);
+    took = edge_count - bist_started;
+    stream_on[port] = 1'b0;
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== banks || fails !== 16'h0000)
+      fail($sformatf("%0d loads kept on bank %0d: BIST status %h, done %h, fail %h", count, bank, status, done,
+                     fails));
+    if (took < MAX_PASSES * MARCH_ACCESSES + 3 * RECLAIM_MIN - 150 ||
+        took > MAX_PASSES * MARCH_ACCESSES + 3 * RECLAIM_MAX + ARB_ROUND + 700)
+      fail($sformatf("%0d loads kept on bank %0d: BIST of %0d passes seen done %0d cycles after its start", count,
+                     bank, MAX_PASSES, took));
+    wait_idle();
+    model.bist_finished(banks);
+
+    bound = effective_timeout(16'd0) + count * ARB_ROUND + LOAD_LATENCY;
+    late  = 0;
+    worst = 0;
+    tag   = 0;
+    foreach (stream_tags[port][i]) begin
+      if (latency_of(stream_tags[port][i]) > worst) begin
+        worst = latency_of(stream_tags[port][i]);
+        tag   = stream_tags[port][i];
+      end
+      if (latency_of(stream_tags[port][i]) > bound)
+        late++;
+    end
+    $display("port %0d with %0d loads kept on bank %0d: %0d loads, the longest %0d cycles", port, count, bank,
+             stream_tags[port].size(), worst);
+    if (worst < effective_timeout(16'd0))
+      fail($sformatf("port %0d with %0d loads kept on bank %0d: no load waited for a claim, the longest %0d cycles",
+                     port, count, bank, worst));
+    if (late != 0)
+      fail($sformatf("port %0d with %0d loads kept on bank %0d: %0d of %0d took over %0d cycles, %s %0d",
+                     port, count, bank, late, stream_tags[port].size(), bound,
+                     "the longest, transferred in cycle", accept_edge[tag]));
+  endtask
+
+  // The load of the port that was waiting at edge held must have waited
+  // since the claim began. The new T reaches the core in cycle x, no later
+  // than 16 ring cycles after edge from. The claim is older than it, so the
+  // engine's last grant is in cycle x + 1, and the load is granted within a
+  // round of x + 2. Every load is answered within T + 27 cycles of its
+  // transfer, with the old T until the new one can have arrived.
+  task automatic check_lock_released(int port, string what, longint held, longint from, int old_timeout,
+                                     int new_timeout);
+    longint crossing;
+    longint deadline;
+    int     waiting;
+    int     tag;
+    int     bound;
+
+    crossing = longint'(16.0 * ring_period_ns / period_ns) + 1;
+    deadline = from + crossing + 2 + ARB_ROUND + 4;
+    waiting  = -1;
+    foreach (stream_tags[port][i]) begin
+      tag = stream_tags[port][i];
+      if (accept_edge[tag] <= held && result_edge[tag] > held)
+        waiting = tag;
+      bound = accept_edge[tag] > from + crossing ? new_timeout : old_timeout;
+      if (latency_of(tag) > bound + ARB_ROUND + LOAD_LATENCY)
+        fail($sformatf("%s: port %0d load transferred in cycle %0d answered after %0d cycles, bound %0d", what,
+                       port, accept_edge[tag], latency_of(tag), bound + ARB_ROUND + LOAD_LATENCY));
+    end
+    if (waiting < 0) begin
+      fail($sformatf("%s: no load of port %0d waiting in cycle %0d", what, port, held));
+      return;
+    end
+    $display("%s: the waiting load answered %0d cycles after cycle %0d, bound %0d", what,
+             result_edge[waiting] - from, from, deadline - from);
+    if (accept_edge[waiting] > bist_started + 200)
+      fail($sformatf("%s: the lock went off before cycle %0d, the load waiting then was transferred in %0d", what,
+                     held, accept_edge[waiting]));
+    if (result_edge[waiting] > deadline)
+      fail($sformatf("%s: the waiting load answered in cycle %0d, %0d cycles after cycle %0d, bound %0d", what,
+                     result_edge[waiting], result_edge[waiting] - from, from, deadline - from));
+  endtask
+
+  // LOCK_TIMEOUT 7783 is lowered to 2589 about 4526 cycles into the first
+  // claim of four passes while one port keeps a load waiting on the bank.
+  // The low half goes first, and the mix of 7709 is still above the claim's
+  // age. With 2589 the claim is older than T and ends at once.
+  task automatic lock_timeout_lowered(int port, int bank);
+    logic [15:0] banks;
+    longint      taken;
+    int          tag;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    banks = 16'(1 << bank);
+    set_lock_timeout(16'd7783);
+    bist_setup(banks, 16'h0000, MAX_PASSES);
+    stream_on[port] = 1'b1;
+    fork
+      keep_loads(port, bank, 1);
+    join_none
+    cycles(20);
+    bist_go();
+    while (edge_count < bist_started + 4526)
+      @(cycle_done);
+    ring_write(0, REG_LOCK_TIMEOUT_LO, 8'h1D);
+    tag = ring_send(1'b1, 0, REG_LOCK_TIMEOUT_HI, 8'h0A);
+    while (ring_tx.size() != 0)
+      @(ring_cycle_done);
+    taken = edge_count;
+    ring_wait(tag, status);
+    bist_wait(bist_limit(), status);
+    stream_on[port] = 1'b0;
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== banks || fails !== 16'h0000)
+      fail($sformatf("LOCK_TIMEOUT lowered in a claim: BIST status %h, done %h, fail %h", status, done, fails));
+    wait_idle();
+    model.bist_finished(banks);
+    check_lock_released(port, "LOCK_TIMEOUT lowered to 2589", taken, taken, 7783, 2589);
+  endtask
+
+  // A ring reset of minimum length about 5000 cycles into a claim at
+  // LOCK_TIMEOUT 8969 gives the core the default of 4096, which the claim
+  // has passed, so the claim ends once the defaults arrive, no later than
+  // 16 ring cycles after ring_rst_n rises. The test keeps its banks and
+  // passes.
+  task automatic lock_ring_reset(int port, int bank);
+    logic [15:0] banks;
+    longint      fall;
+    longint      rise;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    banks = 16'(1 << bank);
+    set_lock_timeout(16'd8969);
+    bist_setup(banks, 16'h0000, MAX_PASSES);
+    stream_on[port] = 1'b1;
+    fork
+      keep_loads(port, bank, 1);
+    join_none
+    cycles(20);
+    bist_go();
+    while (edge_count < bist_started + 5000)
+      @(cycle_done);
+    fall = edge_count;
+    ring_reset(ring_reset_min_ns());
+    rise = edge_count;
+    ring_ready();
+    config_settle();
+    bist_wait(bist_limit(), status);
+    stream_on[port] = 1'b0;
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== banks || fails !== 16'h0000)
+      fail($sformatf("ring reset in a claim: BIST status %h, done %h, fail %h", status, done, fails));
+    wait_idle();
+    model.bist_finished(banks);
+    check_lock_released(port, "ring reset in a claim older than 4096", fall, rise, 8969,
+                        int'(LOCK_TIMEOUT_RESET));
   endtask
 
   // BIST on every bank, injected failures, pass counts, and ports working
