@@ -205,7 +205,8 @@ named by their testbench run, the models are in model/, and results are recorded
      - After a take-back the engine stays away from the bank for 64 cycles and then asks every cycle as requester 8,
        so its waiting bit wins it the bank within one round. It claims again no later than 84 cycles after giving the
        bank up, whatever the ports do.
-     - ``lock`` (two ports streaming loads and stores on a bank under test, the run must finish)
+     - ``lock`` (two ports streaming loads and stores on a bank under test, the run must finish),
+       ``model/smx_messages.m`` (lock configuration, case F)
    * - L2
      - serious
      - ``LOCK_TIMEOUT`` 0, four passes on one bank, and one port keeping two loads to it outstanding. The second load
@@ -215,7 +216,8 @@ named by their testbench run, the models are in model/, and results are recorded
      - The stay-away of L1. Every request waiting when the lock goes off is granted within one round, and the accesses
        queued behind it follow within the 64 cycles, so a request is denied by one claim at most and a request that
        is the only one waiting in its port's queue is granted within T + 40 cycles of its first ask.
-     - ``lock`` (one port with two and three loads queued to a bank under test, each within its bound)
+     - ``lock`` (one port with two and three loads queued to a bank under test, each within its bound),
+       ``model/smx_messages.m`` (lock configuration, case E)
    * - L3
      - moderate
      - ``LOCK_TIMEOUT`` 7,783, four passes, one port waiting, and ``LOCK_TIMEOUT`` lowered to 2,589 when the claim is
@@ -226,6 +228,15 @@ named by their testbench run, the models are in model/, and results are recorded
        ends at once and a waiting port is granted within the 16 ``ring_clk`` cycles of a ring write.
      - ``lock`` (``LOCK_TIMEOUT`` lowered below the claim's age, and a ring reset during a claim older than 4,096
        cycles)
+   * - L4
+     - moderate
+     - With the fix of L1 and L2 as first written, the 64 cycles followed only a take-back. A run ends while a port's
+       load waits on its last claim, and the tester's next start is taken at once. The load is not re-picked until its
+       denial is back, the engine asks for the bank in the first cycles after the release and wins it, and the load
+       is denied by a second claim (case G of the `Protocol models <models.html>`__, eight cycles).
+     - The 64 cycles follow every release, at a timeout or at the end of a run, and a new start's first claim of the
+       bank waits for them.
+     - ``lock`` (a start right after a run's end with a port waiting), ``model/smx_messages.m`` (lock configuration)
 
 The first reading found the rest of the plan sound. The two-cycle loop keeps stores and same-address pairs in order
 through kills and re-issues, an uncontended load returns in 7 cycles, and conflict-free streams reach one access per

@@ -253,8 +253,8 @@ port's rules. A store is written to its bank no earlier than four cycles after i
        clears every reservation in the bank, and the test overwrites every word (`Memory BIST`_).
    * - A port waits on a locked bank.
      - The engine gives the bank up no later than T cycles after its claim when a port is waiting (`Lock timeout`_),
-       and the waiting ports are then granted within one round, as in the first row, while the engine stays away for
-       64 cycles. A request that is the only one waiting in its port's queue is therefore denied by one claim at most.
+       or at the end of its run, and the waiting ports are then granted within one round, as in the first row, while
+       the engine stays away for 64 cycles. A request that is the only one waiting in its port's queue is therefore denied by one claim at most.
        It is granted within T + 20 cycles of the claim when it asks by the claim's cycle T - 1, and within T + 40
        cycles of the first cycle in which it asks in every case.
    * - Two accesses reach one word in one cycle.
@@ -326,20 +326,23 @@ meet`_ and `Resets`_), the rules above hold with the new T, except that the
 engine's last grant with a port waiting is in cycle T - 1 or in cycle x + 1, whichever is later. A claim that is
 already older than the new T therefore ends at once.
 
-After a bank is taken back, with the lock off from cycle L, the engine does not ask for the bank in cycles L to
-L + 63. From cycle L + 64 it asks in every cycle as requester 8 of the arbiter, and it is granted within one round
-whatever the ports do, so the new claim's cycle 0 is no later than cycle L + 84. The new claim restarts the pass that
-was cut from its first step, and T counts again from it. Passes already completed stay done, so every bank's run
-finishes. A port request waiting in cycle L that asks at least every second cycle is granted by cycle L + 20, before
-the engine asks again, so such a request is denied by one claim at most (`Where requests meet`_). The accesses that a
-port has queued behind it to the same bank ask in turn as each older one is granted, and each is granted within one
-round of its first ask, so up to three of them are granted before the engine asks again.
+After the engine gives a bank up, at a timeout or at the end of a run, with the lock off from cycle L, it does not ask
+for the bank in cycles L to L + 63. From cycle L + 64 it asks in every cycle in which it has a claim to make, the rest
+of a cut run or the first claim of a new start, as requester 8 of the arbiter, and it is granted within one round
+whatever the ports do. After a take-back the new claim's cycle 0 is therefore no later than cycle L + 84. A start makes
+the engine ask for each selected bank from the cycle after the core takes the start, or from cycle L + 64 of the bank's
+last release if that is later, so its first claim of the bank is no more than 20 cycles after that. The new claim
+restarts the pass that was cut from its first step, and T counts again from it. Passes already completed stay done, so
+every bank's run finishes. A port request waiting in cycle L that asks at least every second cycle is granted by
+cycle L + 20, before the engine asks again, so such a request is denied by one claim at most (`Where requests meet`_). The
+accesses that a port has queued behind it to the same bank ask in turn as each older one is granted, and each is granted
+within one round of its first ask, so up to three of them are granted before the engine asks again.
 
 For example, with ``BIST_PASSES`` at 1 and ``LOCK_TIMEOUT`` at 3,000, and port 2 asking for bank 4 throughout, the
 engine claims bank 4 in cycle 0, completes the first pass in cycles 1 to 2,560, and is granted for the last time in
-cycle 2,999, with its last access in cycle 3,000. Port 2 can be granted from cycle 3,000. The engine asks again from cycle
-3,064, is granted within one round, and runs the second pass whole in the 2,560 cycles after its new claim, while port
-2 waits as in the first claim.
+cycle 2,999, with its last access in cycle 3,000. Port 2 can be granted from cycle 3,000. The engine asks again from
+cycle 3,064, is granted within one round, and runs the second pass whole in the 2,560 cycles after its new claim, while
+port 2 waits as in the first claim.
 
 Register ring
 =============

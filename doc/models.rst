@@ -21,12 +21,29 @@ Message model
 Ports 0 and 2 run programs through a queue of two entries and issue them as the tile does: one request every cycle
 on the assumption that the previous one is granted, with ``dep`` and the hold-back of the issue rules, taking the
 oldest entry that may go. Ports 1 and 3 stand for any other traffic. In each cycle port 1 may or may not ask bank 0
-and port 3 may or may not ask bank 1, with no rule at all. The BIST engine is requester 4. Two banks hold one word
-each, so every pair of accesses meets at a bank. Every message is checked against the state of its receiver, and a
-reply for an entry that is not in flight, a request without a reply, or a response that the port does not expect
-stops the run.
+and port 3 may or may not ask bank 1, with no rule at all. Two banks hold one word each, so every pair of accesses
+meets at a bank. Every message is checked against the state of its receiver, and a reply for an entry that is not in
+flight, a request without a reply, or a response that the port does not expect stops the run.
 
-The model runs in two configurations of the same file, selected by ``FAIRNESS``.
+The BIST engine is requester 4 and tests bank 0 only. A pass is two engine grants, and the lock timeout T is two
+cycles, as short as the specification allows (one pass). When T runs out with a port waiting, the engine gives the
+bank up, and its next claim starts the cut pass again while completed passes stay done. After every release of the
+bank, at a take-back or at the end of a run, the engine leaves the bank alone for ``STAY_AWAY`` cycles. After that it
+asks in every cycle in which it has a claim to make, as an ordinary requester with its own waiting bit. The tester
+may start a new run in any cycle after the previous one has ended. The new run's first claim waits for the rest of
+the stay-away, or asks at once if the stay-away is over or the bank was never released.
+
+``STAY_AWAY`` is 10 cycles, scaled down from the 64 of the `Specification, Lock and BIST <plan.html#lock-and-bist>`__
+by the same reasoning. Three ports can ask for bank 0. A waiting port that asks every second cycle loses at most one
+turn to each of the other two, so it is granted at its third ask, within five cycles. If the lock is off from cycle
+L, a port waiting then asks by L + 1 and is granted by L + 5. The access queued behind it was killed during the claim
+and has no waiting bit. It asks from the next cycle and is granted by L + 10, which is when the engine may ask again.
+This holds whether the claim was taken back or ended with its run. The engine is then granted within five cycles as
+well, so it claims the bank no later than 4 cycles (``CLAIM_LIMIT``) after the first cycle in which it may ask. That
+cycle is L + 10 after a take-back, which gives a new claim by L + 14. After a start it is the first cycle after the
+start or L + 10 after the previous release, whichever is later.
+
+The model runs in three configurations of the same file, selected by ``FAIRNESS`` and ``LOCK``.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +53,16 @@ The model runs in two configurations of the same file, selected by ``FAIRNESS``.
      - contains
      - leaves out
    * - data
-     - all four opcodes, store data, LR/SC reservations, BIST claim, lock, release and timeout on bank 0
-     - ports 1 and 3, the bounded wait, a second entry in port 2
+     - all four opcodes, store data, LR/SC reservations, BIST runs of one pass with claim, lock and release on bank 0
+     - ports 1 and 3, the bounded wait, a second entry in port 2, the take-back (a run of one pass always ends before
+       T), the stay-away after a run (it only delays the next claim, as a later start does)
    * - fairness
      - loads and stores, ports 1 and 3, bounded wait of port 0 or of port 2
      - store data, LR and SC, the BIST engine
+   * - lock
+     - loads and stores, ports 1 and 3, BIST runs of two passes on bank 0 with take-back and new claim, the
+       stay-away after every release, a new start in any cycle after a run ends, the lock checks
+     - store data, LR and SC, the bounded wait
 
 The fairness configuration is run twice, once with the wait counter on port 0 and once on port 2
 (``WATCHED_PORT``), because one counter per run keeps the state space small.
@@ -54,6 +76,10 @@ The checks are these.
   load to another word (`Design review <design_review.html>`__, R2 and R3).
 * Fairness. A port with queued work sees a grant at least once in every 9 cycles. Ports 1 and 3 may keep a
   waiting bit set and then stay away from the bank, which a real port does only until aging forces its entry.
+* Lock. The engine claims bank 0 no later than 4 cycles after the first cycle in which it may ask, whatever ports 1
+  and 3 do, so every run finishes. No access of port 0 or 2 is held off by two claims, whether they belong to one
+  run or to two runs in a row. An access is held off by a claim when it is denied or killed while the bank is locked
+  or in the cycle of the claim.
 
 
 Pipeline model
@@ -87,26 +113,32 @@ Results
      - result
    * - ``smx_messages``, data
      - 6,360,844
-     - 87 s
+     - 94 s
      - no error
-   * - ``smx_messages``, fairness, port 0
+   * - ``smx_messages_fairness``, port 0
      - 637,743
-     - 26 s
+     - 30 s
      - no error
-   * - ``smx_messages``, fairness, port 2
+   * - ``smx_messages_fairness_port2``, port 2
      - 637,743
-     - 25 s
+     - 31 s
+     - no error
+   * - ``smx_messages_lock``
+     - 1,405,065
+     - 66 s
      - no error
    * - ``smx_issue_pipe``
      - 393,497
-     - 16 s
+     - 19 s
      - no error
 
-The whole ``make model`` took 2 min 53 s with compilation. Bounds were found by lowering the limit until the run
-failed. In the fairness runs a port goes at most 8 cycles without a grant (a limit of 7 fails), and in the pipeline
-model the oldest entry waits at most 8 cycles (7 fails). With nine requesters at full size we expect about two
-cycles per other requester plus two, 18 cycles, plus the length of a lock. That figure is not modelled, and the
-testbench measures it.
+The figures are from ``make model MODEL_BUILD=build/model-lock2``, which took 4 min 36 s with compilation on two
+threads of a shared machine, while ``make model-mutants`` ran beside it on two more (4 min 30 s). Bounds were found by
+lowering the limit until the run failed. In the fairness runs a port goes at most 8 cycles without a grant (a limit
+of 7 fails), and in the pipeline model the oldest entry waits at most 8 cycles (7 fails). In the lock run the engine
+claims bank 0 within 4 cycles of the first cycle in which it may ask (3 fails), and a stay-away of 9 cycles lets an
+access be held off by two claims. With nine requesters at full size we expect about two cycles per other requester
+plus two, 18 cycles, plus the length of a lock. That figure is not modelled, and the testbench measures it.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +154,14 @@ testbench measures it.
      - port 0 starves (case A)
    * - ``dep`` set for any request to the same word
      - livelock of two kills (case B)
+   * - engine asks again after a take-back as soon as no port is waiting
+     - an access is held off by two claims (case E)
+   * - the same, with the check of case E off
+     - the engine has not claimed bank 0 again by L + 14 (case F)
+   * - stay-away of 9 cycles
+     - an access is held off by two claims
+   * - stay-away only after a take-back, so a new start claims at once
+     - an access is held off by the last claim of one run and the first claim of the next (case G)
    * - no hold-back behind a denied entry
      - a store is granted before an older, denied access
    * - issue order per word instead of per bank
@@ -157,7 +197,8 @@ every reservation on their word, and a BIST claim clears every reservation in it
 Counterexamples
 ===============
 
-Each case below is a directed testbench run, and each led to one of the rules above.
+Each case below is a directed testbench run. Cases A, B and D led to the rules above, and cases E, F and G to the
+stay-away of the `Specification, Lock and BIST <plan.html#lock-and-bist>`__.
 
 **A. A stale waiting bit holds the pointer.** This was found with the arbiter of the first plan, which gives the
 pointer's requester priority but not a waiting one. At bank 0, port 2 is granted and port 1 is denied, so the
@@ -189,10 +230,40 @@ With per-bank order the load carries ``dep`` and is killed, and the SC keeps the
 or a store to one word of bank 5 followed by a stream of loads to another word of bank 5, port 1 streams bank 5,
 and the SC or store must complete within the bound.
 
+**E. A killed access meets the next claim** (`Design review <design_review.html>`__, L2). This was found with the
+engine asking again after a take-back as soon as no port was waiting (``RECLAIM_WHEN_NO_WAITING``). Port 0 holds loads
+A and B of bank 0. The engine claims the bank in the cycle in which A asks, so A is denied, and B, issued behind it
+with ``dep``, is killed during the lock. T runs out and A, which is waiting, is granted in the first cycle with the
+lock off. B asks in the next cycle. A kill sets no waiting bit, so no port is waiting, the engine asks, comes before
+port 0 in round-robin order and claims the bank again. B is then denied for the whole second claim. The trace is 5
+cycles long. With the stay-away, B is granted before the engine asks again. Testbench: a BIST run of two passes on
+bank 5 with ``LOCK_TIMEOUT`` at 2,560, and port 0 sends two loads to bank 5 just after the claim. Neither may be
+denied after the engine claims bank 5 again, and both must be granted within T + 40 cycles of the first one's request.
+
+**F. A waiting bit in every cycle** (`Design review <design_review.html>`__, L1). This was found with the same rule.
+After a take-back, port 1 asks for bank 0 in every cycle while ports 0 and 2 keep loads of bank 0 queued. Every grant
+leaves one of the others denied, so some waiting bit is set in every cycle. The engine never claims the bank again
+and the run never finishes. With port 1 made to ask in every cycle the trace is 19 cycles long, and the engine
+has still not claimed the bank at L + 14. The shortest trace (18 cycles) is simpler still, as port 1 is denied once
+during the lock and then stays away, and its stale waiting bit alone keeps the engine out. Testbench: a BIST run of
+two passes on bank 5 with ``LOCK_TIMEOUT`` at 2,560, while ports 1 and 2 stream loads to bank 5 without a pause. The
+engine must claim bank 5 again within 84 cycles of giving it up, and the run must finish.
+
+**G. Two runs back to back** (`Design review <design_review.html>`__, L4). This was found with the stay-away only after a take-back, so that the first claim of a
+new start asked at once (``STAY_AWAY_AFTER_RUN`` false), and with a start allowed in any cycle after a run ends. Port
+2 holds one load of bank 0. It asks in the last cycle of a run's claim, together with port 1, and both are denied.
+The run ends, so the lock is off from the next cycle L, in which port 2 does not ask because a denied request is
+picked again only after its reply. The tester starts a new run at once. In cycle L + 1 ports 1 and 2 and the engine
+ask. Both ports are waiting, and port 1 comes first after the pointer and wins. The engine claims the bank in cycle
+L + 2, and in cycle L + 3 the load is denied by the second claim. The trace is 8 cycles long. With the stay-away
+after every release the engine may not ask before L + 10, and the load is granted by L + 5. Testbench: a BIST run of
+one pass on bank 5 while port 1 streams loads to bank 5 and port 2 sends a load to it near the end of the claim, with
+a second start timed to reach the core just after ``DONE`` is set. The second claim must come no sooner than 64
+cycles after the first run gave bank 5 up, and port 2's load must be granted before it.
+
 
 Not covered
 ===========
 
-The lock timeout is modelled with a timeout equal to the test length, so the case of a timeout shorter than the test
-(`Design review <design_review.html>`__, R6) is left to the testbench. Neither model has eight ports, the reorder
-buffer, the resets or the register ring, and the fairness run has no lock.
+The lock timeout is fixed, so a ring write that changes ``LOCK_TIMEOUT`` during a claim is left to the testbench.
+Neither model has eight ports, the reorder buffer, the resets or the register ring, and the fairness run has no lock.

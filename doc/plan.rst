@@ -339,12 +339,13 @@ the test overwrites its words.
 The lock timeout bounds how long ports wait on a bank under test. It is counted from the claim, and its effective length
 is T = max(``LOCK_TIMEOUT``, 2,560) cycles, so a claim always completes at least one pass. The engine compares the
 claim's age with T as the register stands in every cycle, so a claim that is already older than a newly lowered T, or
-than the default that a ring reset restores, runs out at once. When T runs out with a port waiting, the engine gives
-the bank up at once. It then leaves the bank alone for 64 cycles, in which the waiting ports are granted within one
-round and the accesses that each port had queued behind its waiting one can follow. After that the engine asks for the
-bank again as requester 8, like a port, and the waiting bit that it sets on a denial wins it the bank within one round
-however the ports ask. The new claim restarts the pass that was cut from its first step. Passes already completed stay
-done, so every bank's run finishes under any port traffic.
+than the default that a ring reset restores, runs out at once. When T runs out with a port waiting, the engine gives the
+bank up at once. It then leaves the bank alone for 64 cycles, in which the waiting ports are granted within one round
+and the accesses that each port had queued behind its waiting one can follow. After that the engine asks for the bank
+again as requester 8, like a port, and the waiting bit that it sets on a denial wins it the bank within one round
+however the ports ask. The same 64 cycles follow the release at the end of a run, and the first claim of a new start
+waits for them, so back-to-back runs cannot hold a port off twice either. The new claim restarts the pass that was cut
+from its first step. Passes already completed stay done, so every bank's run finishes under any port traffic.
 
 Two bounds follow, with one round being at most 20 cycles (`Arbitration`_). The engine claims a taken-back bank again
 no later than 84 cycles after giving it up. A request that is the only one waiting in its port's queue asks at least
@@ -913,7 +914,11 @@ tested where they stand. Every run has a watchdog.
        reservation, and races between ports
    * - ``lock``
      - ports waiting on a bank under test with two to four passes, at lock timeouts of both parities below one pass
-       and between one pass and the whole run, each wait within its bound and every run finishing
+       and between one pass and the whole run, each wait within its bound and every run finishing, two ports
+       streaming on a bank under test, one port with two and with three loads queued to it, ``LOCK_TIMEOUT`` lowered
+       below a claim's age, a ring reset under a claim older than 4,096 cycles, a start taken right after a run's
+       end with ports waiting, and the example of `Ports and registers, Lock timeout <interface.html#lock-timeout>`__
+       to the cycle
    * - ``bist``
      - BIST on all 16 banks, passing and with injected failures, a second start while running, a start with no bank
        selected, reservations lost to a claim, ports working beside the test, the memory contents after a run, and a

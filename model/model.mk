@@ -7,7 +7,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off
 
-MODEL_RUNS := smx_messages smx_messages_fairness smx_messages_fairness_port2 smx_issue_pipe
+MODEL_RUNS := smx_messages smx_messages_fairness smx_messages_fairness_port2 smx_messages_lock smx_issue_pipe
 MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS))
 
 .PHONY: model model-mutants model-tool
@@ -29,6 +29,11 @@ $(MODEL_BUILD)/smx_messages_fairness.m: model/smx_messages.m
 $(MODEL_BUILD)/smx_messages_fairness_port2.m: $(MODEL_BUILD)/smx_messages_fairness.m
 	sed 's/^  WATCHED_PORT: 0;/  WATCHED_PORT: 2;/' $< > $@
 	grep -q '^  WATCHED_PORT: 2;' $@
+
+$(MODEL_BUILD)/smx_messages_lock.m: model/smx_messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  LOCK: false;/  LOCK: true;/' $< > $@
+	grep -q '^  LOCK: true;' $@
 
 $(MODEL_BUILD)/smx_issue_pipe.m: model/smx_issue_pipe.m
 	mkdir -p $(MODEL_BUILD)
@@ -76,6 +81,10 @@ model-mutants: | model-tool
 	$(call model_mutant,messages_no_lock,smx_messages,'s/LOCK_ENABLED: true/LOCK_ENABLED: false/')
 	$(call model_mutant,messages_plan_arbiter,smx_messages,'s/FAIRNESS: false/FAIRNESS: true/; s/KILL_SETS_WAITING: false/KILL_SETS_WAITING: true/; s/WAITING_FIRST: true/WAITING_FIRST: false/')
 	$(call model_mutant,messages_literal_dep,smx_messages,'s/FAIRNESS: false/FAIRNESS: true/; s/DEP_OLDER_ONLY: true/DEP_OLDER_ONLY: false/')
+	$(call model_mutant,messages_reclaim_when_no_waiting,smx_messages,'s/LOCK: false/LOCK: true/; s/RECLAIM_WHEN_NO_WAITING: false/RECLAIM_WHEN_NO_WAITING: true/')
+	$(call model_mutant,messages_reclaim_when_no_waiting_bound,smx_messages,'s/LOCK: false/LOCK: true/; s/RECLAIM_WHEN_NO_WAITING: false/RECLAIM_WHEN_NO_WAITING: true/; s/CHECK_HOLDS: LOCK/CHECK_HOLDS: false/')
+	$(call model_mutant,messages_short_stay_away,smx_messages,'s/LOCK: false/LOCK: true/; s/STAY_AWAY: 10/STAY_AWAY: 9/')
+	$(call model_mutant,messages_run_without_stay_away,smx_messages,'s/LOCK: false/LOCK: true/; s/STAY_AWAY_AFTER_RUN: true/STAY_AWAY_AFTER_RUN: false/')
 	$(call model_mutant,pipe_literal_dep,smx_issue_pipe,'s/DEP_OLDER_ONLY: true/DEP_OLDER_ONLY: false/')
 	$(call model_mutant,pipe_no_kill,smx_issue_pipe,'s/KILL_ENABLED: true/KILL_ENABLED: false/')
 	$(call model_mutant,pipe_no_hold_back,smx_issue_pipe,'s/HOLD_BACK: true/HOLD_BACK: false/')

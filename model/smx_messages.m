@@ -1,8 +1,9 @@
 -- Messages between ports, bank arbiters, reservations and the BIST lock
 
 const
-  -- configuration: false checks data, ownership and order, true checks fairness
+  -- configuration: data with both false, fairness or lock
   FAIRNESS: false;
+  LOCK: false;
 
   NUM_PORTS: 4;
   BIST: NUM_PORTS;
@@ -10,23 +11,33 @@ const
   NUM_BANKS: 2;
   NUM_ADDRS: 2;
   DEPTH: 2;
-  TEST_LENGTH: 2;
+  PASS_LENGTH: 2;
   LOCK_TIMEOUT: 2;
+  -- Three ports can ask for bank 0, so a round is five cycles. The stay-away
+  -- covers a round for the waiting ports and one for the access queued behind each,
+  -- and the engine then claims within its own round.
+  STAY_AWAY: 10;
+  CLAIM_LIMIT: 4;
   WAIT_LIMIT: 8;
   WATCHED_PORT: 0;
 
   -- what each configuration leaves out
   CHECK_WAIT: FAIRNESS;
-  ALL_OPS: !FAIRNESS;
+  CHECK_CLAIMS: LOCK;
+  CHECK_HOLDS: LOCK;
+  ALL_OPS: !FAIRNESS & !LOCK;
   USE_BIST: !FAIRNESS;
-  STREAMS: FAIRNESS;
+  STREAMS: FAIRNESS | LOCK;
+  PASSES: LOCK ? 2 : 1;
 
-  -- arbitration and issue rules under test
+  -- arbitration, issue and lock rules under test
   KILL_SETS_WAITING: false;
   WAITING_FIRST: true;
   DEP_OLDER_ONLY: true;
   KILL_ENABLED: true;
   LOCK_ENABLED: true;
+  RECLAIM_WHEN_NO_WAITING: false;
+  STAY_AWAY_AFTER_RUN: true;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -36,18 +47,23 @@ type
   slot_t: 0..DEPTH-1;
   value_t: 0..2;
   wait_t: 0..WAIT_LIMIT;
-  test_t: 0..TEST_LENGTH;
+  step_t: 0..PASS_LENGTH;
+  pass_t: 0..PASSES-1;
   timer_t: 0..LOCK_TIMEOUT;
+  away_t: 0..STAY_AWAY-1;
+  age_t: 0..CLAIM_LIMIT;
 
   op_t: enum { LOAD, STORE, LR, SC };
   reply_t: enum { NO_REPLY, GRANT, DENY, KILL };
   bist_state_t: enum { BIST_IDLE, BIST_CLAIM, BIST_LOCKED };
+  hold_t: enum { NEVER_HELD, HELD_BY_CLAIM, HELD_BY_EARLIER_CLAIM };
 
   entry_t: record
     valid: boolean;
     op: op_t;
     addr: addr_t;
     issued: boolean;
+    hold: hold_t;
   end;
 
   -- request register R and the returned grant G of one port
@@ -93,8 +109,13 @@ type
   bist_t: record
     state: bist_state_t;
     restart: boolean;
-    count: test_t;
+    pass: pass_t;
+    count: step_t;
     timer: timer_t;
+    -- cycles since the last release, until the stay-away ends
+    away: away_t;
+    -- cycles since the engine could first ask for its claim
+    age: age_t;
   end;
 
 var
@@ -294,6 +315,7 @@ procedure spine_stage(streams: array [port_t] of bank_t;
                       var new_reply: array [port_t] of reply_msg_t);
 var
   present: array [requester_t] of boolean;
+  held: array [bank_t] of boolean;
   killed: array [port_t] of boolean;
   target: array [port_t] of bank_t;
   winner: requester_t;
@@ -336,11 +358,16 @@ begin
       endif;
     endfor;
     present[BIST] := USE_BIST & bist[b].state = BIST_CLAIM;
-    if present[BIST] & bist[b].restart then
-      present[BIST] := !any_port_waiting(b);
+    if present[BIST] then
+      if RECLAIM_WHEN_NO_WAITING & bist[b].restart then
+        present[BIST] := !any_port_waiting(b);
+      else
+        present[BIST] := isundefined(bist[b].away);
+      endif;
     endif;
 
-    if bist[b].state = BIST_LOCKED & LOCK_ENABLED then
+    held[b] := bist[b].state = BIST_LOCKED & LOCK_ENABLED;
+    if held[b] then
       -- lock held: ports denied, engine owns the bank
       for p: port_t do
         if present[p] then
@@ -387,10 +414,22 @@ begin
 
         if winner = BIST then
           -- claim: lock the bank and drop its reservations
+          held[b] := true;
+          if CHECK_HOLDS then
+            for q: port_t do
+              for i: slot_t do
+                if queue[q][i].valid & bank_of(queue[q][i].addr) = b
+                   & queue[q][i].hold = HELD_BY_CLAIM then
+                  queue[q][i].hold := HELD_BY_EARLIER_CLAIM;
+                endif;
+              endfor;
+            endfor;
+          endif;
           bist[b].state := BIST_LOCKED;
           bist[b].count := 0;
           bist[b].timer := 0;
           bist[b].restart := false;
+          undefine bist[b].age;
           for x: addr_t do
             if bank_of(x) = b then
               clear_reservations(reservation, x);
@@ -433,6 +472,19 @@ begin
     endif;
   endfor;
 
+  -- accesses held off by a claim, killed ones included
+  if CHECK_HOLDS then
+    for p: port_t do
+      if program_port(p) & request[p].valid & new_reply[p].kind != GRANT then
+        if held[target[p]] then
+          s := request[p].slot;
+          assert queue[p][s].hold != HELD_BY_EARLIER_CLAIM "port access held off by two claims";
+          queue[p][s].hold := HELD_BY_CLAIM;
+        endif;
+      endif;
+    endfor;
+  endif;
+
   for p: port_t do
     prev_denied[p] := false;
     if program_port(p) then
@@ -444,25 +496,58 @@ end;
 -- BIST engine: test progress, release at the end and timeout
 procedure bist_stage(b: bank_t);
 begin
+  -- stay-away after a release
+  if !isundefined(bist[b].away) then
+    if bist[b].away + 1 = STAY_AWAY then
+      undefine bist[b].away;
+    else
+      bist[b].away := bist[b].away + 1;
+    endif;
+  endif;
+
+  -- wait for the claim
+  if bist[b].state = BIST_CLAIM then
+    if CHECK_CLAIMS & isundefined(bist[b].away) then
+      if isundefined(bist[b].age) then
+        bist[b].age := 0;
+      else
+        assert bist[b].age < CLAIM_LIMIT "BIST engine kept from its bank";
+        bist[b].age := bist[b].age + 1;
+      endif;
+    endif;
+    return;
+  endif;
+
   if bist[b].state != BIST_LOCKED then
     return;
   endif;
 
   bist[b].count := bist[b].count + 1;
-  if bist[b].count = TEST_LENGTH then
-    undefine bist[b];
-    bist[b].state := BIST_IDLE;
-    return;
+  if bist[b].count = PASS_LENGTH then
+    if bist[b].pass = PASSES-1 then
+      undefine bist[b];
+      bist[b].state := BIST_IDLE;
+      -- The data run leaves this stay-away out. It only delays the next claim,
+      -- which a later start does as well.
+      if CHECK_CLAIMS & STAY_AWAY_AFTER_RUN then
+        bist[b].away := 0;
+      endif;
+      return;
+    endif;
+    bist[b].pass := bist[b].pass + 1;
+    bist[b].count := 0;
   endif;
 
   if bist[b].timer < LOCK_TIMEOUT then
     bist[b].timer := bist[b].timer + 1;
   endif;
   if bist[b].timer = LOCK_TIMEOUT & any_port_waiting(b) then
-    -- taken back: waiting ports first, then the test restarts
-    undefine bist[b];
+    -- taken back: the cut pass starts over at the next claim
+    undefine bist[b].count;
+    undefine bist[b].timer;
     bist[b].state := BIST_CLAIM;
     bist[b].restart := true;
+    bist[b].away := 0;
   endif;
 end;
 
@@ -621,6 +706,9 @@ ruleset p: port_t; op: op_t; a: addr_t do
         queue[p][s].op := op;
         queue[p][s].addr := a;
         queue[p][s].issued := false;
+        if CHECK_HOLDS then
+          queue[p][s].hold := NEVER_HELD;
+        endif;
         done := true;
       endif;
     endfor;
@@ -635,6 +723,7 @@ ruleset b: bank_t do
   begin
     bist[b].state := BIST_CLAIM;
     bist[b].restart := false;
+    bist[b].pass := 0;
   endrule;
 endruleset;
 

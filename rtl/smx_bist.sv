@@ -5,7 +5,8 @@
 // each with its complement. When the lock timeout takes a bank back, the engine
 // stays away from the bank for 64 cycles and then asks for it again like a
 // port, and the pass that was cut starts over at the new claim. Passes already
-// completed are not repeated.
+// completed are not repeated. A new start also waits out the 64 cycles after
+// the previous run's release of a bank.
 module smx_bist (
   input  logic              clk,
   input  logic              rst_n,
@@ -158,10 +159,12 @@ module smx_bist (
 
     // claim and lock
     // The arbiter holds the lock, from these flags for the next cycle. A bank
-    // that loses it before the end of its run goes back to pending and is
-    // held off for 64 cycles, long enough for every waiting port and the
-    // accesses queued behind them to be granted. The engine then waits for
-    // its grant like a port, so a stream of port requests cannot keep it out.
+    // that loses it before the end of its run goes back to pending. After
+    // every release, at a timeout or at the end of a run, the bank is held
+    // off for 64 cycles, long enough for every waiting port and the accesses
+    // queued behind them to be granted, and a new start waits for that too.
+    // The engine then waits for its grant like a port, so a stream of port
+    // requests cannot keep it out.
     assign pass_end = step == LAST_STEP;
     assign run_end = pass_end & (pass == final_pass);
     assign lock_lost = bank_active[b] & ~bank_locked[b];
@@ -189,9 +192,7 @@ module smx_bist (
           pending[b] <= 1'b1;
         end
 
-        if (accept) begin
-          holding[b] <= 1'b0;
-        end else if (lock_lost & ~run_end) begin
+        if (lock_lost) begin
           holding[b] <= 1'b1;
         end else if (holding[b] & (hold_count == HOLD_LAST)) begin
           holding[b] <= 1'b0;

@@ -1902,8 +1902,8 @@ module smx_tb;
 
   // Ports waiting on a bank under test, for runs of two to four passes and
   // lock timeouts that cut them, below and above the shortest timeout,
-  // ports that keep asking after a take-back, and timeouts that fall below
-  // the age of a claim.
+  // ports that keep asking after a take-back, timeouts that fall below the
+  // age of a claim, and a start right after a run.
   task automatic test_lock();
     stuck_limit = 4 * MARCH_ACCESSES + 2000;
     fill(16'h0F00, 2);
@@ -1917,6 +1917,7 @@ module smx_tb;
     lock_queued_loads(5, 2, 3);
     lock_timeout_lowered(1, 12);
     lock_ring_reset(4, 14);
+    lock_next_start(2, 6);
     lock_every_port(0, 3);
     lock_every_port(3, 3);
     lock_every_port(6, 2);
@@ -2436,6 +2437,145 @@ module smx_tb;
     model.bist_finished(banks);
     check_lock_released(port, "ring reset in a claim older than 4096", fall, rise, 8969,
                         int'(LOCK_TIMEOUT_RESET));
+  endtask
+
+  // One pass at LOCK_TIMEOUT 3000 ends before its timeout with the other
+  // seven ports waiting on the bank, one load each, and the next start on
+  // the bank reaches the core as soon after the end as the ring allows. The
+  // lock goes off in cycle L, one pass after the claim. Every waiter is
+  // granted within a round of L and answered four cycles later, and the new
+  // claim must not come before L + 64. Seven waiters keep the arbiter busy
+  // for most of that round, so a claim made at once on the new start would
+  // hold some of them off a second time.
+  //
+  // A start while RUNNING is ignored, and the ring cannot aim a start at a
+  // core cycle. Each attempt therefore repeats the first run and sends the
+  // second start one ring cycle later than the attempt before, beginning
+  // exactly one pass after the first start, since an earlier one reaches
+  // the core before the first run can end. An ignored attempt still checks
+  // its waiters and the first run's masks.
+  task automatic lock_next_start(int port, int bank);
+    logic [15:0] banks;
+    int          waiters [int];
+    int          tag;
+    int          ring_cycle;
+    longint      crossing;
+    longint      first_beat;
+    longint      second_beat;
+    longint      second_ring_edge;
+    longint      lock_off;
+    longint      reclaim;
+    longint      latest;
+    longint      answered;
+    longint      last_answer;
+    longint      starts [$];
+    longint      lengths [$];
+    bit          accepted;
+    string       outcome;
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    banks      = 16'(1 << bank);
+    ring_cycle = int'(ring_period_ns / period_ns);
+    crossing   = longint'(16.0 * ring_period_ns / period_ns) + 1;
+    accepted   = 1'b0;
+    set_lock_timeout(16'd3000);
+    for (int attempt = 0; attempt <= 16 && !accepted; attempt++) begin
+      bist_setup(banks, 16'h0000, 1);
+      stream_on[port] = 1'b1;
+      fork
+        stream_bank(port, bank, 0);
+      join_none
+      cycles(50);
+
+      // first start
+      bist_passes_started = 1;
+      tag = ring_send(1'b1, 0, REG_BIST_CTRL, 8'h01);
+      while (ring_tx.size() != 0)
+        @(ring_cycle_done);
+      first_beat   = edge_count;
+      bist_started = edge_count;
+      ring_wait(tag, status);
+
+      // one load waiting on every other port
+      while (edge_count - last_response[port] < 20)
+        @(cycle_done);
+      waiters.delete();
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (p != port)
+          waiters[p] = issue(p, OP_LOAD, own_addr(p, 0, bank), '0);
+
+      // second start
+      while (edge_count + 3 * ring_cycle < first_beat + MARCH_ACCESSES + attempt * ring_cycle)
+        @(ring_cycle_done);
+      model.bist_claim(banks, edge_count);
+      tag = ring_send(1'b1, 0, REG_BIST_CTRL, 8'h01);
+      while (ring_tx.size() != 0)
+        @(ring_cycle_done);
+      second_beat      = edge_count;
+      second_ring_edge = ring_edge_count;
+
+      // A status read shows the start only 32 ring cycles after its data
+      // beat, and until then a DONE may still be the first run's.
+      while (ring_edge_count < second_ring_edge + 32)
+        @(ring_cycle_done);
+      bist_wait(bist_limit(), status);
+      stream_on[port] = 1'b0;
+      read_masks(done, fails);
+      wait_idle();
+      model.bist_finished(banks);
+
+      // one claim for each accepted start
+      response_gaps(stream_tags[port], starts, lengths);
+      accepted = starts.size() == 2;
+      outcome  = accepted ? "accepted" : "ignored";
+      if (status !== 8'h02 || done !== banks || fails !== 16'h0000)
+        fail($sformatf("next start on bank %0d: BIST status %h, done %h, fail %h after the %s run", bank, status,
+                       done, fails, accepted ? "second" : "first"));
+      if (starts.size() == 0 || starts.size() > 2) begin
+        fail($sformatf("next start on bank %0d: port %0d held off %0d times, expected once for each run", bank,
+                       port, starts.size()));
+        return;
+      end
+
+      // end of the first run
+      lock_off = starts[0] - 3 + MARCH_ACCESSES;
+      if (lengths[0] < MARCH_ACCESSES + 1 || lengths[0] > MARCH_ACCESSES + ARB_ROUND + 1)
+        fail($sformatf("next start on bank %0d: first claim held port %0d off for %0d cycles, %s", bank, port,
+                       lengths[0], "expected one pass"));
+      last_answer = 0;
+      foreach (waiters[p]) begin
+        answered = result_edge[waiters[p]];
+        if (answered > last_answer)
+          last_answer = answered;
+        if (answered > lock_off + ARB_ROUND + 4)
+          fail($sformatf("next start on bank %0d: port %0d load waiting when the lock went off in cycle %0d %s",
+                         bank, p, lock_off, $sformatf("answered %0d cycles later, bound %0d", answered - lock_off,
+                                                      ARB_ROUND + 4)));
+      end
+      $display("next start on bank %0d, attempt %0d: data beat %0d cycles after one pass, %s, %s %0d", bank,
+               attempt, second_beat - first_beat - MARCH_ACCESSES, outcome, "waiters answered by L +",
+               last_answer - lock_off);
+    end
+    if (!accepted) begin
+      fail($sformatf("next start on bank %0d: no start accepted up to 16 ring cycles after one pass", bank));
+      return;
+    end
+
+    // claim of the new run
+    reclaim = starts[1] - 3;
+    latest  = lock_off + RECLAIM_MIN > second_beat + crossing ? lock_off + RECLAIM_MIN : second_beat + crossing;
+    latest += ARB_ROUND;
+    $display("next start on bank %0d: lock off in cycle L = %0d, new claim in cycle L + %0d", bank, lock_off,
+             reclaim - lock_off);
+    if (reclaim < lock_off + RECLAIM_MIN || reclaim > latest)
+      fail($sformatf("next start on bank %0d: new claim in cycle L + %0d, expected L + %0d to L + %0d", bank,
+                     reclaim - lock_off, RECLAIM_MIN, latest - lock_off));
+    if (lengths[1] < MARCH_ACCESSES + 1 || lengths[1] > MARCH_ACCESSES + 3)
+      fail($sformatf("next start on bank %0d: second claim held port %0d off for %0d cycles, %s", bank, port,
+                     lengths[1], "expected one pass"));
+    read_back(banks, 2);
   endtask
 
   // BIST on every bank, injected failures, pass counts, and ports working

@@ -1,0 +1,107 @@
+================================
+BIST lock: re-claim and timeout
+================================
+
+Three faults of the BIST lock were shown with legal input on the RTL that the routed layouts were built from, and a
+fourth in the first form of their fix. All four are in the spine's engine (``smx_bist``), so the tile's RTL and layout
+are unchanged. They are L1 to L4 of the `Design review <../doc/design_review.rst>`__, and the rule as it now stands is
+in the specification, Lock and BIST, and in Ports and registers, Lock timeout.
+
+Cause
+=====
+
+After the lock timeout took a bank back, the engine claimed it again only in a cycle in which no port's waiting bit
+was set at the bank. That rule failed both ways. Two ports that ask for the bank in every cycle keep one of the two
+bits set at every cycle start, so the engine never came back and the run never finished (L1). The waiting bits show
+only denied requests, so a port's next load, killed behind its waiting one while the lock was on, set none, and the
+engine claimed again in the cycle after the waiting load's grant. The next load then waited for the whole new claim
+(L2).
+
+The engine also found the timeout by comparing the claim's position with the timeout's for equality, and the timeout
+is recomputed from the register in every cycle. A ``LOCK_TIMEOUT`` lowered below the claim's age, or the default
+4,096 that a ring reset restores under an older claim, moved the target behind the claim, and the claim never ran out
+(L3).
+
+Fix
+===
+
+After a take-back the engine leaves the bank alone for 64 cycles and then asks for it in every cycle as requester 8.
+Its waiting bit wins it the bank within one round, so it claims again no later than 84 cycles after giving the bank
+up, and every port request waiting when the lock goes off is granted before it asks. The claim runs out when its
+position is at or past the timeout's.
+
+The first form of this fix left the 64 cycles out after the end of a run. The message model, given the new rule and a
+start allowed in any cycle after a run, found the case (case G of the Protocol models, L4): a start taken right after
+a run's end made the engine claim the bank again within two cycles, and a port's load that had waited on the run's
+last claim was denied by the new one as well. The 64 cycles now follow every release, and a new start's first claim
+of the bank waits for them. The arbiter's ``port_waiting`` output is gone. The spine grows from 30,438 to
+31,158 cells (``make top-cells``), 16 six-bit counters and their compares.
+
+Tests
+=====
+
+The ``lock`` run gained a case for each fault and the example of Ports and registers, Lock timeout, checked to the
+cycle. Each was run on the previous RTL and on the changed one (build/tb_lock, the bench built from both). The case
+of a start right after a run was run on the first form of the fix and on the final RTL (build/tb_lock2), with seeds
+1 to 10, which cover every ring phase of the start: the first form failed with all ten and the final RTL passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - case
+     - bound
+     - previous RTL
+     - changed RTL
+   * - ports 2 and 6 streaming loads and stores on bank 5, two passes, T = 2,560
+     - ``DONE`` within 5,924 cycles of the start
+     - ``RUNNING`` after 6,000 cycles, never re-claimed
+     - ``DONE`` after 5,280 cycles, two claims, the second pass whole
+   * - port 3 keeping two loads outstanding on bank 7, four passes, T = 2,560
+     - each load within 2,607 cycles of its transfer
+     - 3 of 89 loads over, the longest 5,125 cycles
+     - the longest 2,567 cycles
+   * - port 5 keeping three loads outstanding, otherwise the same
+     - 2,627 cycles
+     - 4 of 132 over, the longest 7,685 cycles
+     - the longest 2,567 cycles
+   * - ``LOCK_TIMEOUT`` 7,783 lowered to 2,589 about 4,500 cycles into the claim, one load waiting
+     - answered within 187 cycles of the data beat
+     - 5,499 cycles after it, 10,245 after the load's transfer
+     - 30 to 31 cycles after it
+   * - ring reset about 5,000 cycles into a claim at ``LOCK_TIMEOUT`` 8,969, one load waiting
+     - answered within 187 cycles of the reset's rise
+     - 5,140 cycles after it, 10,245 after the load's transfer
+     - 41 to 42 cycles after it
+   * - a start taken right after a one-pass run on bank 6 ends, seven ports waiting on its last claim
+     - waiters answered by L + 24, the new claim from L + 64
+     - waiters answered 2,576 cycles after L, the new claim in L + 2
+     - waiters answered by L + 18, the new claim in L + 64
+   * - the example of Lock timeout, ``LOCK_TIMEOUT`` 3,000, port 2 on bank 4
+     - second claim in cycle 3,064, port 2 granted 64 times before it
+     - second claim in cycle 3,001, port 2 granted once
+     - as stated, and port 2 granted again in cycle 5,624
+
+The bounds come from Ports and registers. For n loads kept outstanding, each load's first ask follows its older
+load's grant, so its limit from the transfer is 3 cycles to the first ask, T, one round of 20 cycles for each load up
+to itself and 4 cycles to the response, T + 20n + 7. The 187 cycles after a ring write are 161 for the 16 ``ring_clk``
+cycles of the crossing and one of clock alignment, 2 to the lock going off, one round and 4 to the response.
+
+The older checks of the ``lock`` run that stated the previous re-claim (a claim one to three cycles after the last
+waiter's grant) now expect 64 to 84 cycles, and fail on the previous RTL (for example, a claim 11 cycles after the
+lock went off). The ``conflict`` run's held pair relied on the immediate re-claim to hold two loads behind fresh
+claims. With the 64 cycles the pair was granted before the younger loads, and the run failed ("20 loads passed a held
+pair behind 16 stores", build/bench_fix1), so the pair is now set up behind a claim younger than T.
+
+With the change the bench passes 16 of 16 runs (build/tb_lock2/signoff_bench). The message model's lock
+configuration checks that the engine claims within a bound of every start and take-back and that no access is held off
+by two claims, and it passes with the rule as built (1,405,065 states, build/model-lock2). Its mutants with the engine
+waiting for no port to be waiting, with the 64 cycles after a take-back only, and with a stay-away one cycle shorter
+than the model's each fail.
+
+Not run
+=======
+
+The layouts have not been built again from the changed RTL. The top's layout, its sign-off, flat timing, IR per
+placement, the gate-level simulations and the hand-off views recorded in runs/top_closure.rst were made from the
+previous RTL, and they stand for that RTL only until ``make signoff`` rebuilds both levels.

@@ -11,10 +11,17 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 
 ## Status: release 1.0 not made, the design is not signed off
 
-Both levels are routed to GDS, and the hand-off views are built from the final databases (`make handoff`), but
+Both levels were routed to GDS, and the hand-off views were built from the final databases (`make handoff`), but
 `signoff run` does not pass at either level, so release 1.0 has not been made and no `--release` run was made. The
-final databases are build/tile-s14 (the tile after `make tile-eco3`) and build/top-s11 (the top after
+final databases were build/tile-s14 (the tile after `make tile-eco3`) and build/top-s11 (the top after
 `make top-eco6`, with tile-s14's layout and views). Every miss stands in signoff/pending with its figure and cause.
+
+Since those layouts the spine's BIST lock has changed (runs/bist_lock.rst): after giving a bank up the engine stays
+away for 64 cycles and then asks for it like a port, and a lock timeout lowered under a running claim takes effect.
+The change is in `smx_bist`, `smx_bank_arb` and `smx_top` only, so the tile's RTL is unchanged and its figures below
+stand. The top's layout figures below, with flat timing, IR per placement, the gate-level simulations and the
+hand-off views, were made from the RTL before the change and have not been rebuilt from the current RTL; the
+function checks (bench, coverage, mutants) and the top's synthesis are of the current RTL.
 
 Closed, each at sign-off unless named otherwise:
 
@@ -47,31 +54,34 @@ Open:
 - tile slew: 47 pins at SS; clock-pin slew 65.5 ps at TT on 3 of 5,997 pins;
 - tile routing and LVS: three M2 shorts and three M3 spacings to VSS beside the band's strap vias;
 - tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share;
+- the top from the current RTL: its layout, sign-off, flat timing, IR per placement, gate-level simulations and
+  hand-off views are of the RTL before the BIST lock change;
 - no `make signoff` from a clean checkout has been run: it rebuilds both levels (many hours), so runs/signoff.csv
   has no record.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the test or run for each finding is in
 [doc/design_review.rst](doc/design_review.rst), and chip integration is described in
-[doc/integration.rst](doc/integration.rst). The RTL is frozen. The tile outline is 124.848 x 63.720 um, where the
+[doc/integration.rst](doc/integration.rst). The RTL was frozen at the outline and has changed since only in the
+spine's BIST lock. The tile outline is 124.848 x 63.720 um, where the
 placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (runs/rtl_freeze.rst).
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -57.2 ps at sign-off on 67 endpoints (build/signoff-tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | top met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -24.0 ps at SS and -41.8 ps at FF against its SDC's budget for the crossbar's response data (build/signoff-tile-s14) | runs/top_closure.rst, runs/tile_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -57.2 ps at sign-off on 67 endpoints (build/signoff-tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -24.0 ps at SS and -41.8 ps at FF against its SDC's budget for the crossbar's response data (build/signoff-tile-s14) | runs/top_closure.rst, runs/tile_closure.rst |
 | tile IR drop within its share of 0.4% | 0.488% (VDD) and 0.501% (VSS) at 1 x at sign-off (build/signoff-tile-s14b), in two strips of the band's thinned strap vias | runs/tile_closure.rst |
 | static IR drop at most 3% at 1.25 x peak power | every tile placement 1.40 to 1.86% (VDD) and 1.37 to 1.84% (VSS), the spine's own worst 1.78% against its 2.5% share (`make ir-per-placement`, build/sta-s11 on top-s11 and tile-s14, tiles 9.403 mW, SRAMs at their Liberty power plus 2 mW); the top's sign-off drop at 1 x: VDD 1.648%, VSS 1.529% (build/signoff-s9c) | doc/integration.rst, runs/top_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
-| about 19,000 cells of spine logic | 30,438 cells (+60%) | `make top-cells` |
+| about 19,000 cells of spine logic | 31,158 cells (+64%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze) | runs/tile_placement.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
 | SLVT at most 28% of cells | tile 16.3% (4,772 of 29,282 cells, build/tile-s14), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
-| BIST passes on all 16 banks | passes in RTL simulation and on the final netlists (build/gatesim-s11: top-s11 with tile-s14), where the scan shift through all 45 chains and the four-state simulations pass as well | bench run `bist`, `make sim` |
+| BIST passes on all 16 banks | passes in RTL simulation of the current RTL; passed on the final netlists of the RTL before the lock change (build/gatesim-s11: top-s11 with tile-s14), where the scan shift through all 45 chains and the four-state simulations passed as well; not run on a netlist of the current RTL | bench run `bist`, `make sim` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, runs/mutants.rst |
 
