@@ -53,3 +53,11 @@ Kept, with the reason
   has no alias for a module name.
 - The bad cases ``tests/cases/sta_layout_tile_m6_signal.tcl ~ sta_layout_top_keepout_wire.tcl``: each case is
   self-contained, so that it reads as the one fault it makes.
+
+The BIST lock change (commits 6fef001 and 5cc30fc) was checked with ``duplicates --change --base 99d0317``: four pairs.
+Three are shape-only pairs of six declaration lines between a test task and the RTL or the gate-level bench. The
+fourth, ``tb/smx_tb.sv:2361-2385 ~ 2400-2425``, is the two tasks ``lock_timeout_lowered`` and ``lock_ring_reset``.
+They share the set-up of one waiting port and the end of the run, and differ in the stimulus between them (two ring
+writes, or a ring reset and the wait for the defaults) and in the figures that the shared check
+``check_lock_released`` is given. They are kept apart so that each reads as the case of Ports and registers that it
+tests.

@@ -7,6 +7,15 @@ sign-off's mutant check draws 30 mutants over all modules and 20 in control logi
 ``AGE_LIMIT`` 0 in ``u_tile4``, entry 17) is now caught by run ``conflict``, which holds a pair of loads deep in each
 queue at ``AGE_LIMIT`` 0 and checks that no younger load reads ahead of it after a lock timeout.
 
+The BIST lock change moved the draw. At commit 5cc30fc, in a clean checkout, the check caught 26 of 30 and 19 of 20.
+The general survivors are the four below, at new line numbers. The control survivor was mutant 110, the clear of
+``holding`` in ``smx_bist.sv:197`` stuck at 1, which in bank 10 cuts the 64 cycles after a release to one. Run
+``lock`` did not see it because each port's waiter on bank 10 answered behind its own older waiter on bank 2, one
+cycle later with or without the mutant. Run ``lock`` now sends the upper banks' waiters first in one of its three
+passes over all banks and checks that two answers of a lone waiter in consecutive claims are T + 63 to T + 85 cycles
+apart. Mutant 110, run alone on the mutated netlist of that draw, now fails run ``lock`` with "bank 10 answered its
+first waiter T + 2 cycles after the claim before", and the bench with no mutant passes.
+
 No test against the specification catches the four general survivors. Each was read against the RTL and the
 specification.
 
@@ -16,12 +25,12 @@ specification.
 
    * - mutant
      - why no test catches it
-   * - ``smx_bank_arb.sv:137``, contention part of ``u_arb11.busy`` stuck at 0
+   * - ``smx_bank_arb.sv:136``, contention part of ``u_arb11.busy`` stuck at 0
      - The busy hint reaches the ports only as issue order and grant timing at a contended bank. The specification
        leaves that order free and bounds only the waits, which the waiting bits hold with or without hints. A bound at
        the ports on loads to idle banks behind a contended bank with ``HINT_EN`` set would make it testable; the
        specification gives none yet.
-   * - ``smx_bist.sv:143``, bank 0, ``segment <= 8`` read as ``segment <= 9``
+   * - ``smx_bist.sv:149``, bank 0, ``segment <= 8`` read as ``segment <= 9``
      - Equivalent. ``down`` selects the row only in segments 1 to 8, and segment 9 takes its row from the step. The
        equivalence proof ran out of its time before deciding, so sign-off counts it as a survivor.
    * - ``smx_ring_core.sv:96``, ``u_tile7`` configuration gate with ``rst_n`` inverted

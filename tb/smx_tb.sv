@@ -1918,9 +1918,9 @@ module smx_tb;
     lock_timeout_lowered(1, 12);
     lock_ring_reset(4, 14);
     lock_next_start(2, 6);
-    lock_every_port(0, 3);
-    lock_every_port(3, 3);
-    lock_every_port(6, 2);
+    lock_every_port(0, 3, 1'b0);
+    lock_every_port(3, 3, 1'b1);
+    lock_every_port(6, 2, 1'b0);
     set_lock_timeout(LOCK_TIMEOUT_RESET);
     read_back(16'hFFFF, 2);
   endtask
@@ -1931,10 +1931,20 @@ module smx_tb;
   // the next claim. The next claim comes 64 to 84 cycles after the lock goes
   // off, so from one answer on a bank to the next there are T + 44 to
   // T + 104 cycles.
-  task automatic lock_every_port(int first, int rotations);
+  //
+  // Each port waits on two banks, b and b + 8, and returns its loads in
+  // order. The answer to its second waiter can be held back behind the first
+  // and hide an early claim, so the tighter bound below is kept to the first
+  // waiters, and upper_first puts the upper eight banks first. A first waiter
+  // is granted in cycle L or L + 1 and answered four cycles later, so on its
+  // bank the answers of two claims in a row are T + 63 to T + 85 cycles
+  // apart.
+  task automatic lock_every_port(int first, int rotations, bit upper_first);
     int          timeout_cycles;
-    int          tags [$];
+    int          tags [NUM_BANKS];
+    int          bank;
     int          port;
+    bit          own_answer;
     longint      earliest;
     longint      latest;
     longint      answered;
@@ -1950,10 +1960,10 @@ module smx_tb;
     for (int r = 0; r < rotations; r++) begin
       while (edge_count < bist_started + r * (timeout_cycles + RECLAIM_MIN) + 200)
         @(cycle_done);
-      tags.delete();
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        port = (b + first + r) % NUM_PORTS;
-        tags.push_back(issue(port, OP_LOAD, own_addr(port, 0, b), '0));
+      for (int i = 0; i < NUM_BANKS; i++) begin
+        bank       = upper_first ? (i + NUM_BANKS / 2) % NUM_BANKS : i;
+        port       = (bank + first + r) % NUM_PORTS;
+        tags[bank] = issue(port, OP_LOAD, own_addr(port, 0, bank), '0);
       end
       earliest = bist_started - 90 + longint'(r) * (timeout_cycles + RECLAIM_MIN) + timeout_cycles + 4;
       latest   = bist_started + 75 + longint'(r) * (timeout_cycles + RECLAIM_MAX) + timeout_cycles +
@@ -1969,6 +1979,12 @@ module smx_tb;
           fail($sformatf("claim %0d: bank %0d answered its waiter %0d cycles after the claim before, %s %0d to %0d",
                          r, b, answered - previous[b], "expected", timeout_cycles + RECLAIM_MIN - ARB_ROUND,
                          timeout_cycles + RECLAIM_MAX + ARB_ROUND));
+        own_answer = (b >= NUM_BANKS / 2) == upper_first;
+        if (r > 0 && own_answer && (answered < previous[b] + timeout_cycles + RECLAIM_MIN - 1 ||
+                                    answered > previous[b] + timeout_cycles + RECLAIM_MAX + 1))
+          fail($sformatf("claim %0d: bank %0d answered its first waiter T + %0d cycles after the claim before, %s",
+                         r, b, answered - previous[b] - timeout_cycles,
+                         $sformatf("expected T + %0d to T + %0d", RECLAIM_MIN - 1, RECLAIM_MAX + 1)));
         previous[b] = answered;
       end
     end
