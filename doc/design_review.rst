@@ -7,7 +7,9 @@ through it and recomputing its budgets. Every fault below was shown with a faili
 stated, so the `chromis-smx specification <plan.html>`__ and `Ports and registers <interface.html>`__ already contain
 the fixes. R1 to R13 come from the first reading and S1 to S3 from a second one. M1 to M3 are counterexamples of the
 `Protocol models <models.html>`__ (their cases A, B and D), and I1 was found when the first RTL was built. Tests are
-named by their testbench run, the models are in model/, and results are recorded in runs/.
+named by their testbench run, the models are in model/, and results are recorded in runs/. L1 to L3 were found in
+the BIST lock after the first layouts, L4 in the first form of their fix by the message model, and L5 to L9 by the
+same kind of review of the changed lock rule, given only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +239,56 @@ named by their testbench run, the models are in model/, and results are recorded
      - The 64 cycles follow every release, at a timeout or at the end of a run, and a new start's first claim of the
        bank waits for them.
      - ``lock`` (a start right after a run's end with a port waiting), ``model/smx_messages.m`` (lock configuration)
+   * - L5
+     - serious
+     - Rule 5 kept the pointer on a waiting requester while it was absent, for as long as it stayed away. A port whose
+       predictor keeps its denied load back behind younger loads, or whose own older loads to banks under test hold
+       R, holds its waiting bit and stays away, and the requesters just after the pointer then win again and again.
+       Port 7, asking every second cycle at bank 0 against ports 0 to 6 that come back two to four cycles after each
+       denial, waited 26 cycles against the round of 20. After a take-back the engine claimed again in L + 89, and a
+       port waiting at L was denied by the next claim. With port 0 held away by its loads to two banks under test,
+       port 4 waited about 2,000 cycles at a third bank outside any lock.
+     - An absent waiting requester holds the pointer for one cycle only, which keeps the turn of a port that asks
+       every second cycle. The round of 20 cycles and the lock's bounds built on it then hold.
+     - ``conflict`` and ``lock`` (ports that stay away with their waiting bits set), ``model/smx_messages.m``
+       (fairness configuration)
+   * - L6
+     - minor
+     - Ports and registers said that up to three accesses queued behind a waiting request are granted before the
+       engine asks again. With a round of 20 cycles the third can first ask in L + 63 and is granted only by L + 83.
+     - Two queued accesses are stated.
+     - ``lock`` (two and three loads kept outstanding)
+   * - L7
+     - minor
+     - A four-pass run takes 10,240 grants, so with T = 10,240 the engine's last grant with a port waiting is the run's
+       last grant. Ports and registers gave 10,241 as the least T that never takes a bank back.
+     - 10,240 is stated.
+     - none, a change of the document only
+   * - L8
+     - minor
+     - The specification and the lock row of Where requests meet said that the waiting ports are granted within one
+       round after a take-back. A port whose older loads to other banks under test hold R cannot ask again in that
+       time.
+     - Both say it of requests that ask at least every second cycle, as Lock timeout does.
+     - none, a change of the document only
+   * - L9
+     - minor
+     - The specification said that the engine asks again like a port, which asks at best every second cycle after a
+       denial, and the example of Lock timeout said that port 2 waits in the second claim as in the first, where the
+       first held it for T = 3,000 cycles and the second for the 2,560 of the last pass.
+     - The engine asks in every cycle, and the example gives 2,560 cycles.
+     - ``lock`` (the example, to the cycle)
 
 The first reading found the rest of the plan sound. The two-cycle loop keeps stores and same-address pairs in order
 through kills and re-issues, an uncontended load returns in 7 cycles, and conflict-free streams reach one access per
 port per cycle. The first-cut timing paths keep about 300 ps of slack at SS with 30 ps of uncertainty and 5% OCV, the
 one-hot return select masks the unknown value that an idle SRAM drives, and the clock and port entries of the limits
 bind as intended in each mode.
+
+The review of the changed lock rule found the rest of it sound, each by a worked case: the example of `Ports and
+registers, Lock timeout <interface.html#lock-timeout>`__ to the cycle, every claim completing at least one pass, cuts
+at a pass boundary (T = 5,120 and 5,121 with three passes), the restart of a cut pass with w0 before any read,
+``LOCK_TIMEOUT`` lowered below a claim's age, raised above it and written in two halves, a ring reset under a claim
+older than 4,096 cycles, a core reset during a claim or during the 64 cycles, runs back to back with the 64 cycles
+after every release, reservations cleared by a new claim, the busy hints, and the 27-cycle return of an uncontended
+load given the round of 20.

@@ -252,11 +252,11 @@ port's rules. A store is written to its bank no earlier than four cycles after i
        the claim complete normally. From the claim on, every port request to the bank is denied and waits, the claim
        clears every reservation in the bank, and the test overwrites every word (`Memory BIST`_).
    * - A port waits on a locked bank.
-     - The engine gives the bank up no later than T cycles after its claim when a port is waiting (`Lock timeout`_),
-       or at the end of its run, and the waiting ports are then granted within one round, as in the first row, while
-       the engine stays away for 64 cycles. A request that is the only one waiting in its port's queue is therefore denied by one claim at most.
-       It is granted within T + 20 cycles of the claim when it asks by the claim's cycle T - 1, and within T + 40
-       cycles of the first cycle in which it asks in every case.
+     - The engine gives the bank up no later than T cycles after its claim when a port is waiting (`Lock timeout`_), or
+       at the end of its run, and the waiting ports that ask at least every second cycle are then granted within one
+       round, as in the first row, while the engine stays away for 64 cycles. A request that is the only one waiting in
+       its port's queue is therefore denied by one claim at most. It is granted within T + 20 cycles of the claim when
+       it asks by the claim's cycle T - 1, and within T + 40 cycles of the first cycle in which it asks in every case.
    * - Two accesses reach one word in one cycle.
      - They cannot. A bank grants one requester per cycle, and accesses to one bank take effect one per cycle in
        grant order, so reservation checks and writes never meet on one word in one cycle.
@@ -318,13 +318,13 @@ every cycle of the claim and accesses it one cycle after each grant, so its firs
 * If no port is waiting then, the engine keeps the bank until a port request to it is denied, and the lock is off in
   the following cycle.
 * A run that ends first gives the bank up after its last grant. With four passes a run takes 10,240 grants, so a T of
-  10,241 or more never takes a bank back.
+  10,240 or more never takes a bank back.
 
-T is taken from ``LOCK_TIMEOUT`` as it stands in each cycle. When the core takes a new value in cycle x of a claim, by
-a ring write or by the default that a ring reset restores (within the 16 ``ring_clk`` cycles given in `Where requests
-meet`_ and `Resets`_), the rules above hold with the new T, except that the
-engine's last grant with a port waiting is in cycle T - 1 or in cycle x + 1, whichever is later. A claim that is
-already older than the new T therefore ends at once.
+T is taken from ``LOCK_TIMEOUT`` as it stands in each cycle. When the core takes a new value in cycle x of a claim, by a
+ring write or by the default that a ring reset restores (within the 16 ``ring_clk`` cycles given in `Where requests
+meet`_ and `Resets`_), the rules above hold with the new T, except that the engine's last grant with a port waiting is
+in cycle T - 1 or in cycle x + 1, whichever is later. A claim that is already older than the new T therefore ends at
+once.
 
 After the engine gives a bank up, at a timeout or at the end of a run, with the lock off from cycle L, it does not ask
 for the bank in cycles L to L + 63. From cycle L + 64 it asks in every cycle in which it has a claim to make, the rest
@@ -333,16 +333,17 @@ whatever the ports do. After a take-back the new claim's cycle 0 is therefore no
 the engine ask for each selected bank from the cycle after the core takes the start, or from cycle L + 64 of the bank's
 last release if that is later, so its first claim of the bank is no more than 20 cycles after that. The new claim
 restarts the pass that was cut from its first step, and T counts again from it. Passes already completed stay done, so
-every bank's run finishes. A port request waiting in cycle L that asks at least every second cycle is granted by
-cycle L + 20, before the engine asks again, so such a request is denied by one claim at most (`Where requests meet`_). The
+every bank's run finishes. A port request waiting in cycle L that asks at least every second cycle is granted by cycle
+L + 20, before the engine asks again, so such a request is denied by one claim at most (`Where requests meet`_). The
 accesses that a port has queued behind it to the same bank ask in turn as each older one is granted, and each is granted
-within one round of its first ask, so up to three of them are granted before the engine asks again.
+within one round of its first ask, so the waiting request and the two queued behind it are granted before the engine
+asks again.
 
 For example, with ``BIST_PASSES`` at 1 and ``LOCK_TIMEOUT`` at 3,000, and port 2 asking for bank 4 throughout, the
 engine claims bank 4 in cycle 0, completes the first pass in cycles 1 to 2,560, and is granted for the last time in
 cycle 2,999, with its last access in cycle 3,000. Port 2 can be granted from cycle 3,000. The engine asks again from
 cycle 3,064, is granted within one round, and runs the second pass whole in the 2,560 cycles after its new claim, while
-port 2 waits as in the first claim.
+port 2 waits for the 2,560 cycles of that claim.
 
 Register ring
 =============

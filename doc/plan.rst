@@ -304,9 +304,10 @@ starts at port 0, and in every cycle the arbiter works as follows.
    requester after the pointer.
 #. Every present requester that is not granted sets its waiting bit, and the grantee clears its own. An absent
    requester keeps its bit, so a kill sets none.
-#. With the bits so updated, the pointer stays if its requester is waiting. Otherwise, after a grant, it moves to the
-   first waiting requester after the grantee, or to the requester after the grantee when none is waiting. Without a
-   grant it stays.
+#. With the bits so updated, the pointer stays if its requester is waiting, but an absent requester holds it for one
+   cycle only: if the pointer's requester was waiting and absent in the cycle before as well, with the pointer on it,
+   the pointer does not stay for it. Otherwise, after a grant, the pointer moves to the first waiting requester after
+   the grantee, or to the requester after the grantee when none is waiting. Without a grant it stays.
 
 The priority for waiting requesters in rule 3 comes from case A of the `Protocol models <models.html>`__. A waiting bit
 that only holds the pointer is not enough. At bank 0, port 1 is denied and the pointer stays on it, but port 1's
@@ -317,6 +318,13 @@ stays away. With rule 3, port 0 is waiting and wins at once. The second review's
 their own denied loads, the kills set waiting bits, and each bank's pointer came to rest on a store that could not go.
 In the model rule 3 alone already prevents this. We also keep kills out of the waiting bits, so that a pointer never
 waits on a request that cannot go before its own port's denied one.
+
+A port that asks every second cycle is absent for one cycle at a time, so rule 5 keeps its turn. A port can also keep
+its waiting bit and stay away longer, when its predictor keeps the denied request back behind younger ones or its own
+older requests to locked banks hold R. Without the one-cycle limit such a port kept the pointer on itself, and the
+requesters just after it won again and again while a port further round waited: 26 cycles against the round of 20,
+and about 2,000 cycles with a port held away by its own loads to banks under test (`Design review
+<design_review.html>`__, L5).
 
 The message model checks these rules with four ports, where a port goes at most 8 cycles without a grant. At full
 size, with nine requesters that may each ask only every second cycle, the bound is two cycles per requester plus two,
@@ -340,20 +348,20 @@ The lock timeout bounds how long ports wait on a bank under test. It is counted 
 is T = max(``LOCK_TIMEOUT``, 2,560) cycles, so a claim always completes at least one pass. The engine compares the
 claim's age with T as the register stands in every cycle, so a claim that is already older than a newly lowered T, or
 than the default that a ring reset restores, runs out at once. When T runs out with a port waiting, the engine gives the
-bank up at once. It then leaves the bank alone for 64 cycles, in which the waiting ports are granted within one round
-and the accesses that each port had queued behind its waiting one can follow. After that the engine asks for the bank
-again as requester 8, like a port, and the waiting bit that it sets on a denial wins it the bank within one round
-however the ports ask. The same 64 cycles follow the release at the end of a run, and the first claim of a new start
-waits for them, so back-to-back runs cannot hold a port off twice either. The new claim restarts the pass that was cut
-from its first step. Passes already completed stay done, so every bank's run finishes under any port traffic.
+bank up at once. It then leaves the bank alone for 64 cycles, in which the waiting ports that ask at least every second
+cycle are granted within one round and the accesses that each port had queued behind its waiting one can follow. After
+that the engine asks for the bank again as requester 8, in every cycle, and the waiting bit that it sets on a denial
+wins it the bank within one round however the ports ask. The same 64 cycles follow the release at the end of a run, and
+the first claim of a new start waits for them, so back-to-back runs cannot hold a port off twice either. The new claim
+restarts the pass that was cut from its first step. Passes already completed stay done, so every bank's run finishes
+under any port traffic.
 
-Two bounds follow, with one round being at most 20 cycles (`Arbitration`_). The engine claims a taken-back bank again
-no later than 84 cycles after giving it up. A request that is the only one waiting in its port's queue asks at least
-every second cycle, so it is granted within one round of the lock going off, before the engine asks again. Such a
-request is therefore denied by one claim at most, and it is granted within T + 40 cycles of the first cycle in which it
-asks for the bank. The exact cycles are given in `Ports and registers, Lock timeout
-<interface.html#lock-timeout>`__, and the faults of the first re-claim rule are L1 and L2 of the `Design review
-<design_review.html>`__.
+Two bounds follow, with one round being at most 20 cycles (`Arbitration`_). The engine claims a taken-back bank again no
+later than 84 cycles after giving it up. A request that is the only one waiting in its port's queue asks at least every
+second cycle, so it is granted within one round of the lock going off, before the engine asks again. Such a request is
+therefore denied by one claim at most, and it is granted within T + 40 cycles of the first cycle in which it asks for
+the bank. The exact cycles are given in `Ports and registers, Lock timeout <interface.html#lock-timeout>`__, and the
+faults of the first re-claim rule are L1 and L2 of the `Design review <design_review.html>`__.
 
 In the first design a run was one pass, and T was never shorter than the test, so the timeout could never expire
 before the test ended and ``LOCK_TIMEOUT`` had no effect (`Design review <design_review.html>`__, I1). Up to four

@@ -26,6 +26,8 @@ module smx_bank_arb (
   logic [8:0] waiting_next;
   logic [8:0] waiting_after;
   logic [8:0] target;
+  logic       pointer_absent;
+  logic       pointer_held;
   logic       pointer_stay;
   logic       pointer_move;
   logic       lock_next;
@@ -97,7 +99,10 @@ module smx_bank_arb (
   // It moves only after a grant, and only when its own requester is not left
   // waiting: to the first waiting requester after the grantee, or else to the
   // requester after the grantee. A present pointer requester is always granted,
-  // so it is left waiting exactly when it is absent with its bit set.
+  // so it is left waiting exactly when it is absent with its bit set. An absent
+  // waiting requester holds the pointer for one cycle only. A port that asks
+  // every second cycle keeps its turn, but a port that stays away with its bit
+  // set would otherwise let the requesters just after it win again and again.
   assign waiting_after = waiting_next & from_bit(grant);
 
   always_comb begin
@@ -110,7 +115,8 @@ module smx_bank_arb (
     end
   end
 
-  assign pointer_stay = |(pointer & waiting & ~request);
+  assign pointer_absent = |(pointer & waiting & ~request);
+  assign pointer_stay = pointer_absent & ~pointer_held;
   assign pointer_move = ~locked & |request & ~pointer_stay;
 
   // lock for the next cycle
@@ -124,6 +130,7 @@ module smx_bank_arb (
       grant_q <= '0;
       waiting <= '0;
       pointer <= 9'd1;
+      pointer_held <= 1'b0;
       locked <= 1'b0;
       busy <= 1'b0;
     end else begin
@@ -132,6 +139,7 @@ module smx_bank_arb (
       if (pointer_move) begin
         pointer <= target;
       end
+      pointer_held <= pointer_absent & ~pointer_move;
       locked <= lock_next;
       busy <= hint_enable & (grant[8] | |(request & ~grant));
     end

@@ -3,9 +3,11 @@ BIST lock: re-claim and timeout
 ================================
 
 Three faults of the BIST lock were shown with legal input on the RTL that the routed layouts were built from, and a
-fourth in the first form of their fix. All four are in the spine's engine (``smx_bist``), so the tile's RTL and layout
-are unchanged. They are L1 to L4 of the `Design review <../doc/design_review.rst>`__, and the rule as it now stands is
-in the specification, Lock and BIST, and in Ports and registers, Lock timeout.
+fourth in the first form of their fix. A review of the changed rule then showed that the arbiters' round of 20
+cycles, on which the lock's bounds rest, did not hold. All of it is in the spine (``smx_bist``, ``smx_bank_arb``), so
+the tile's RTL and layout are unchanged. The faults are L1 to L9 of the `Design review
+<../doc/design_review.rst>`__, and the rules as they now stand are in the specification, Arbitration and Lock and
+BIST, and in Ports and registers, Lock timeout.
 
 Cause
 =====
@@ -34,7 +36,17 @@ The first form of this fix left the 64 cycles out after the end of a run. The me
 start allowed in any cycle after a run, found the case (case G of the Protocol models, L4): a start taken right after
 a run's end made the engine claim the bank again within two cycles, and a port's load that had waited on the run's
 last claim was denied by the new one as well. The 64 cycles now follow every release, and a new start's first claim
-of the bank waits for them. The arbiter's ``port_waiting`` output is gone. The spine grows from 30,438 to
+of the bank waits for them.
+
+The review of the changed rule (L5) found that rule 5 of the arbitration kept the pointer on a waiting requester for
+as long as it stayed away. A port whose predictor keeps its denied load back, or whose older loads to banks under test
+hold its issue register, keeps its waiting bit and stays away, and the requesters just after it then win again and
+again. The review's cycle model of the five rules gave a wait of 26 cycles against the round of 20, the engine's new
+claim in L + 89 against L + 84, a port waiting at L denied by the next claim, and with a port held away by its loads
+to two banks under test a wait of about 2,000 cycles at a third bank. An absent waiting requester now holds the
+pointer for one cycle only (``pointer_held`` in ``smx_bank_arb``), which keeps the turn of a port that asks every
+second cycle. The review's search of the changed rule gave a worst wait of 14 cycles. Its other findings (L6 to L9)
+were errors of the documents' wording and figures and are corrected there. The arbiter's ``port_waiting`` output is gone. The spine grows from 30,438 to
 31,158 cells (``make top-cells``), 16 six-bit counters and their compares.
 
 Tests

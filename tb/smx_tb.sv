@@ -1903,7 +1903,8 @@ module smx_tb;
   // Ports waiting on a bank under test, for runs of two to four passes and
   // lock timeouts that cut them, below and above the shortest timeout,
   // ports that keep asking after a take-back, timeouts that fall below the
-  // age of a claim, and a start right after a run.
+  // age of a claim, a start right after a run, and a waiting port that
+  // stays away from a bank after its lock.
   task automatic test_lock();
     stuck_limit = 4 * MARCH_ACCESSES + 2000;
     fill(16'h0F00, 2);
@@ -1918,11 +1919,94 @@ module smx_tb;
     lock_timeout_lowered(1, 12);
     lock_ring_reset(4, 14);
     lock_next_start(2, 6);
+    lock_absent_waiter();
     lock_every_port(0, 3, 1'b0);
     lock_every_port(3, 3, 1'b1);
     lock_every_port(6, 2, 1'b0);
     set_lock_timeout(LOCK_TIMEOUT_RESET);
     read_back(16'hFFFF, 2);
+  endtask
+
+  // Port 0 holds loads to banks 1, 2 and 3 in that order, written at
+  // AGE_LIMIT 1, while banks 1 and 2 are in their second claim. Bank 3 runs
+  // on past T until port 5 asks for it, and its lock goes off in cycle L,
+  // one cycle after port 5's first ask. Ports 1 to 3 start streaming into
+  // bank 3 with port 5's second ask, and port 0's load there is denied once
+  // and then kept out of R by the two older ones until banks 1 and 2 let
+  // go, about 2,200 cycles later. Port 4 asks from L + 8 with a single load
+  // and must be granted within a round, and the engine must claim bank 3
+  // again by L + 84.
+  task automatic lock_absent_waiter();
+    int          held [3];
+    int          streams [$];
+    int          closing;
+    int          lone;
+    int          ring_tag;
+    longint      begin_edge;
+    longint      lock_off;
+    longint      reclaim;
+    longint      waited;
+    longint      starts [$];
+    longint      lengths [$];
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    set_lock_timeout(16'd0);
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, 8'h11);
+    ring_wait(ring_tag, status);
+    config_settle();
+    bist_setup(16'h000E, 16'h0000, 2);
+    bist_go();
+
+    // banks 1 and 2 taken back at T and claimed again
+    while (edge_count < bist_started + 200)
+      @(cycle_done);
+    void'(issue(6, OP_LOAD, own_addr(6, 0, 1), '0));
+    void'(issue(6, OP_LOAD, own_addr(6, 0, 2), '0));
+    while (edge_count < bist_started + MARCH_ACCESSES + 200)
+      @(cycle_done);
+    held[0] = issue(0, OP_LOAD, own_addr(0, 0, 1), '0);
+    held[1] = issue(0, OP_LOAD, own_addr(0, 0, 2), '0);
+    held[2] = issue(0, OP_LOAD, own_addr(0, 0, 3), '0);
+
+    // bank 3 let go at port 5's denial
+    while (edge_count < bist_started + MARCH_ACCESSES + 340)
+      @(cycle_done);
+    begin_edge = edge_count + 2;
+    closing = issue(5, OP_LOAD, own_addr(5, 0, 3), '0, 1'b0, begin_edge);
+    for (int p = 1; p <= 3; p++)
+      for (int i = 0; i < 60; i++)
+        streams.push_back(issue(p, OP_LOAD, own_addr(p, 1, 3), '0, 1'b0, begin_edge + 2));
+    lone = issue(4, OP_LOAD, own_addr(4, 1, 3), '0, 1'b0, begin_edge + 10);
+
+    bist_wait(bist_limit(), status);
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== 16'h000E || fails !== 16'h0000)
+      fail($sformatf("port 0 held away from bank 3: BIST status %h, done %h, fail %h", status, done, fails));
+    wait_idle();
+    model.bist_finished(16'h000E);
+
+    // the new claim as the first stretch without a stream response
+    lock_off = accept_edge[closing] + 4;
+    response_gaps(streams, starts, lengths);
+    reclaim = starts.size() != 0 ? starts[0] - 3 : -1;
+    waited  = latency_of(lone);
+    $display("port 0 held away from bank 3 until L + %0d: port 4's load answered after %0d cycles, new claim in L + %0d",
+             result_edge[held[0]] - 4 - lock_off, waited, reclaim - lock_off);
+    if (result_edge[held[0]] < lock_off + 1000)
+      fail($sformatf("port 0 held away from bank 3: its load to bank 1 answered already in L + %0d",
+                     result_edge[held[0]] - lock_off));
+    if (waited > LOAD_LATENCY + ARB_ROUND)
+      fail($sformatf("port 0 held away from bank 3: port 4's single load answered %0d cycles after its transfer, bound %0d",
+                     waited, LOAD_LATENCY + ARB_ROUND));
+    if (reclaim < lock_off + RECLAIM_MIN || reclaim > lock_off + RECLAIM_MAX)
+      fail($sformatf("port 0 held away from bank 3: new claim in cycle L + %0d, expected L + %0d to L + %0d",
+                     reclaim - lock_off, RECLAIM_MIN, RECLAIM_MAX));
+    set_lock_timeout(LOCK_TIMEOUT_RESET);
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, TILE_CTRL_RESET);
+    ring_wait(ring_tag, status);
+    config_settle();
   endtask
 
   // Every port waiting alone on every bank at a timeout of 3001 cycles, which

@@ -16,8 +16,9 @@ Both levels were routed to GDS, and the hand-off views were built from the final
 final databases were build/tile-s14 (the tile after `make tile-eco3`) and build/top-s11 (the top after
 `make top-eco6`, with tile-s14's layout and views). Every miss stands in signoff/pending with its figure and cause.
 
-Since those layouts the spine's BIST lock has changed (runs/bist_lock.rst): after giving a bank up the engine stays
-away for 64 cycles and then asks for it like a port, and a lock timeout lowered under a running claim takes effect.
+Since those layouts the spine's BIST lock and bank arbiters have changed (runs/bist_lock.rst): after giving a bank up
+the engine stays away for 64 cycles and then asks for it like a port, a lock timeout lowered under a running claim
+takes effect, and a waiting port that stays away holds an arbiter's pointer for one cycle only.
 The change is in `smx_bist`, `smx_bank_arb` and `smx_top` only, so the tile's RTL is unchanged and its figures below
 stand. The top's layout figures below, with flat timing, IR per placement, the gate-level simulations and the
 hand-off views, were made from the RTL before the change and have not been rebuilt from the current RTL; the
