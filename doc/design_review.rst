@@ -250,8 +250,9 @@ same kind of review of the changed lock rule, given only the requirements and th
        port 4 waited about 2,000 cycles at a third bank outside any lock.
      - An absent waiting requester holds the pointer for one cycle only, which keeps the turn of a port that asks
        every second cycle. The round of 20 cycles and the lock's bounds built on it then hold.
-     - ``conflict`` and ``lock`` (ports that stay away with their waiting bits set), ``model/smx_messages.m``
-       (fairness configuration)
+     - ``lock`` (a port held away from a bank by its loads to two banks under test, and a lone load at that bank
+       within the round), ``model/smx_messages.m`` (fairness configuration, case H). The 26-cycle case and the two
+       lock cases were not built from the ports.
    * - L6
      - minor
      - Ports and registers said that up to three accesses queued behind a waiting request are granted before the

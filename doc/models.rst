@@ -21,7 +21,8 @@ Message model
 Ports 0 and 2 run programs through a queue of two entries and issue them as the tile does: one request every cycle
 on the assumption that the previous one is granted, with ``dep`` and the hold-back of the issue rules, taking the
 oldest entry that may go. Ports 1 and 3 stand for any other traffic. In each cycle port 1 may or may not ask bank 0
-and port 3 may or may not ask bank 1, with no rule at all. Two banks hold one word each, so every pair of accesses
+and port 3 may or may not ask bank 1, with no rule at all. In the fairness runs port 3 may ask bank 0 instead, so
+four ports meet at bank 0. Two banks hold one word each, so every pair of accesses
 meets at a bank. Every message is checked against the state of its receiver, and a reply for an entry that is not in
 flight, a request without a reply, or a response that the port does not expect stops the run.
 
@@ -57,7 +58,7 @@ The model runs in three configurations of the same file, selected by ``FAIRNESS`
      - ports 1 and 3, the bounded wait, a second entry in port 2, the take-back (a run of one pass always ends before
        T), the stay-away after a run (it only delays the next claim, as a later start does)
    * - fairness
-     - loads and stores, ports 1 and 3, bounded wait of port 0 or of port 2
+     - loads and stores, ports 1 and 3 with port 3 free to ask either bank, bounded wait of port 0 or of port 2
      - store data, LR and SC, the BIST engine
    * - lock
      - loads and stores, ports 1 and 3, BIST runs of two passes on bank 0 with take-back and new claim, the
@@ -74,8 +75,10 @@ The checks are these.
 * Data. A load or LR returns the last write granted at its bank before it, including the BIST pattern.
 * Order. When an entry is granted, no older entry of its port is still waiting unless the granted one is a plain
   load to another word (`Design review <design_review.html>`__, R2 and R3).
-* Fairness. A port with queued work sees a grant at least once in every 9 cycles. Ports 1 and 3 may keep a
-  waiting bit set and then stay away from the bank, which a real port does only until aging forces its entry.
+* Fairness. A port with queued work sees a grant at least once in every 11 cycles, which is two cycles for each of
+  the four ports at bank 0 plus two. Ports 1 and 3 may keep a waiting bit set and then stay away from the bank for
+  any number of cycles, which a real port does only until aging forces its entry. The pointer may therefore rest on
+  an absent requester that is waiting, while the watched port asks every second cycle from further round.
 * Lock. The engine claims bank 0 no later than 4 cycles after the first cycle in which it may ask, whatever ports 1
   and 3 do, so every run finishes. No access of port 0 or 2 is held off by two claims, whether they belong to one
   run or to two runs in a row. An access is held off by a claim when it is denied or killed while the bank is locked
@@ -112,33 +115,34 @@ Results
      - time
      - result
    * - ``smx_messages``, data
-     - 6,360,844
-     - 94 s
+     - 6,432,124
+     - 110 s
      - no error
    * - ``smx_messages_fairness``, port 0
-     - 637,743
-     - 30 s
+     - 2,265,475
+     - 168 s
      - no error
    * - ``smx_messages_fairness_port2``, port 2
-     - 637,743
-     - 31 s
+     - 2,450,331
+     - 176 s
      - no error
    * - ``smx_messages_lock``
-     - 1,405,065
-     - 66 s
+     - 1,571,764
+     - 76 s
      - no error
    * - ``smx_issue_pipe``
      - 393,497
-     - 19 s
+     - 18 s
      - no error
 
-The figures are from ``make model MODEL_BUILD=build/model-lock2``, which took 4 min 36 s with compilation on two
-threads of a shared machine, while ``make model-mutants`` ran beside it on two more (4 min 30 s). Bounds were found by
-lowering the limit until the run failed. In the fairness runs a port goes at most 8 cycles without a grant (a limit
-of 7 fails), and in the pipeline model the oldest entry waits at most 8 cycles (7 fails). In the lock run the engine
-claims bank 0 within 4 cycles of the first cycle in which it may ask (3 fails), and a stay-away of 9 cycles lets an
-access be held off by two claims. With nine requesters at full size we expect about two cycles per other requester
-plus two, 18 cycles, plus the length of a lock. That figure is not modelled, and the testbench measures it.
+The figures are from ``make model MODEL_BUILD=build/model-arb`` on two threads of a shared machine, while ``make
+model-mutants`` ran beside it on two more. Bounds were found by lowering the limit until the run failed. In the fairness
+runs a port goes at most 10 cycles without a grant (a limit of 9 fails for port 0), and in the pipeline model the oldest
+entry waits at most 8 cycles (7 fails). In the lock run the engine claims bank 0 within 4 cycles of the first cycle in
+which it may ask (3 fails), and a stay-away of 8 cycles lets an access be held off by two claims, while 9 passes
+with the arbiter's rule 5 as built. At full size we expect
+two cycles per requester plus two, 20 cycles for nine requesters, as the fairness runs give 10 for four, plus the length
+of a lock. That figure is not modelled, and the testbench measures it.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +154,11 @@ plus two, 18 cycles, plus the length of a lock. That figure is not modelled, and
      - a store is granted before an older, denied load of its port
    * - no lock
      - a port access reaches a bank during a BIST claim
-   * - arbiter without priority for waiting requesters, kills setting waiting bits
+   * - arbiter of the first plan: no priority for waiting requesters, kills setting waiting bits, pointer held for as
+       long as its requester is waiting and absent
      - port 0 starves (case A)
+   * - pointer held for as long as its requester is waiting and absent
+     - port 0 goes more than 10 cycles without a grant (case H)
    * - ``dep`` set for any request to the same word
      - livelock of two kills (case B)
    * - engine asks again after a take-back as soon as no port is waiting
@@ -159,6 +166,10 @@ plus two, 18 cycles, plus the length of a lock. That figure is not modelled, and
    * - the same, with the check of case E off
      - the engine has not claimed bank 0 again by L + 14 (case F)
    * - stay-away of 9 cycles
+     - not caught. With the pointer held for one cycle only, the model's round is shorter than when the stay-away of
+       10 was derived, and 9 cycles already serve the waiting ports and the accesses behind them. The mutant stays in
+       as a miss, so ``make model-mutants`` fails on it
+   * - stay-away of 8 cycles
      - an access is held off by two claims
    * - stay-away only after a take-back, so a new start claims at once
      - an access is held off by the last claim of one run and the first claim of the next (case G)
@@ -185,10 +196,22 @@ the per-bank test. Conflict-free traffic is not slowed, because a kill still fol
 The arbiter grants in this order: the pointer's requester if it is present, then the first present requester with
 its waiting bit set after the pointer in round-robin order, then the first present requester after the pointer.
 Every present requester that is not granted sets its waiting bit and the grantee clears its own. A killed request is
-not present and changes no bit. After this update the pointer stays on its requester if that one is waiting.
-Otherwise, after a grant, it moves to the first waiting requester after the grantee, or to the requester after the
-grantee when none is waiting, and without a grant it stays. While a bank is locked nothing is granted, every
-present port request sets its waiting bit and the pointer stays.
+not present and changes no bit. A waiting requester that is absent holds the pointer for one cycle only
+(case H). Each arbiter keeps a register ``pointer_held`` for this. It is set at the end of a cycle in which the
+pointer's requester was waiting and absent and the pointer did not move, and cleared at the end of every other cycle.
+The pointer stays when its requester is waiting and absent and ``pointer_held`` is clear. Otherwise, after a grant,
+it moves to the first waiting requester after the grantee, or to the requester after the grantee when none is
+waiting, and without a grant it stays. While a bank is locked nothing is granted, every present port request sets
+its waiting bit and the pointer stays. A move onto the same requester counts as a move and clears
+``pointer_held``, as in the RTL.
+
+Note that in the fairness runs the one-cycle hold alone also prevents case A. With kills setting waiting bits and
+without priority for waiting requesters, but with ``pointer_held``, port 0 still sees a grant within 10 cycles. We
+keep the priority, because only the four-port case has been checked without it.
+
+The pipeline model keeps the earlier rule, in which the pointer stays for as long as its requester is waiting and
+absent. With two requesters both rules put the pointer on the same requester in every cycle, because a move after
+the other requester's grant lands on the waiting one again.
 
 An SC ends its port's reservation whether it succeeds or fails. A successful SC, a store and a BIST write each clear
 every reservation on their word, and a BIST claim clears every reservation in its bank.
@@ -197,7 +220,7 @@ every reservation on their word, and a BIST claim clears every reservation in it
 Counterexamples
 ===============
 
-Each case below is a directed testbench run. Cases A, B and D led to the rules above, and cases E, F and G to the
+Each case below is a directed testbench run. Cases A, B, D and H led to the rules above, and cases E, F and G to the
 stay-away of the `Specification, Lock and BIST <plan.html#lock-and-bist>`__.
 
 **A. A stale waiting bit holds the pointer.** This was found with the arbiter of the first plan, which gives the
@@ -249,21 +272,44 @@ during the lock and then stays away, and its stale waiting bit alone keeps the e
 two passes on bank 5 with ``LOCK_TIMEOUT`` at 2,560, while ports 1 and 2 stream loads to bank 5 without a pause. The
 engine must claim bank 5 again within 84 cycles of giving it up, and the run must finish.
 
-**G. Two runs back to back** (`Design review <design_review.html>`__, L4). This was found with the stay-away only after a take-back, so that the first claim of a
-new start asked at once (``STAY_AWAY_AFTER_RUN`` false), and with a start allowed in any cycle after a run ends. Port
-2 holds one load of bank 0. It asks in the last cycle of a run's claim, together with port 1, and both are denied.
-The run ends, so the lock is off from the next cycle L, in which port 2 does not ask because a denied request is
-picked again only after its reply. The tester starts a new run at once. In cycle L + 1 ports 1 and 2 and the engine
-ask. Both ports are waiting, and port 1 comes first after the pointer and wins. The engine claims the bank in cycle
-L + 2, and in cycle L + 3 the load is denied by the second claim. The trace is 8 cycles long. With the stay-away
-after every release the engine may not ask before L + 10, and the load is granted by L + 5. Testbench: a BIST run of
-one pass on bank 5 while port 1 streams loads to bank 5 and port 2 sends a load to it near the end of the claim, with
-a second start timed to reach the core just after ``DONE`` is set. The second claim must come no sooner than 64
-cycles after the first run gave bank 5 up, and port 2's load must be granted before it.
+**G. Two runs back to back** (`Design review <design_review.html>`__, L4). This was found with the stay-away only after
+a take-back, so that the first claim of a new start asked at once (``STAY_AWAY_AFTER_RUN`` false), and with a start
+allowed in any cycle after a run ends. Port 2 holds one load of bank 0. It asks in the last cycle of a run's claim,
+together with port 1, and both are denied. The run ends, so the lock is off from the next cycle L, in which port 2 does
+not ask because a denied request is picked again only after its reply. The tester starts a new run at once. In cycle
+L + 1 ports 1 and 2 and the engine ask. Both ports are waiting, and port 1 comes first after the pointer and wins. The
+engine claims the bank in cycle L + 2, and in cycle L + 3 the load is denied by the second claim. The trace is 8 cycles
+long. With the stay-away after every release the engine may not ask before L + 10, and the load is granted by L + 5.
+Testbench: a BIST run of one pass on bank 5 while port 1 streams loads to bank 5 and port 2 sends a load to it near the
+end of the claim, with a second start timed to reach the core just after ``DONE`` is set. The second claim must come no
+sooner than 64 cycles after the first run gave bank 5 up, and port 2's load must be granted before it.
 
+
+**H. An absent requester keeps the pointer.** This was found with the earlier pointer rule, in which the pointer
+stayed on its requester for as long as that one was waiting and absent (``HOLD_ONCE`` false). Port 2 holds two loads
+of bank 0 and port 0 one. In cycle 1 ports 1 and 3 ask, port 1 wins and the pointer goes to port 3. In cycle 2 port 3
+wins against ports 1 and 2, and the pointer goes to port 1, which is waiting. Port 1 then stays away for cycles 3 to
+6 while port 3 asks in every cycle. With the pointer held on port 1, ports 2 and 3 come first and win cycles 3 to 6,
+so port 0 is denied in cycles 3 and 5. Port 1 returns and wins cycle 7. The pointer goes to port 2, which is absent
+in cycle 8 and keeps it, and port 2 wins cycle 9. Port 3 stays away in cycle 10, keeps the pointer and wins cycle 11.
+Port 0 asks in every odd cycle from 3 to 11 and is denied each time. The trace is 15 rules long (three pushes and 12
+cycles), and port 0 goes more than 10 cycles without a grant. With the pointer held for one cycle only, the pointer
+leaves port 1 in cycle 4, lands on port 3 and then on port 0, and port 0 is granted in cycle 7. Testbench: port 1
+is denied once at bank 5 and then asks only other banks for four cycles at a time, ports 2, 3 and 4 stream loads to
+bank 5 so that one of them asks in every cycle, and port 0 sends loads to bank 5. Every load of port 0 must be
+granted within the bound of `Ports and registers, Where requests meet <interface.html#where-requests-meet>`__.
 
 Not covered
 ===========
 
 The lock timeout is fixed, so a ring write that changes ``LOCK_TIMEOUT`` during a claim is left to the testbench.
 Neither model has eight ports, the reorder buffer, the resets or the register ring, and the fairness run has no lock.
+
+The lock run keeps port 3 on bank 1, so only ports 0, 1 and 2 meet the engine at bank 0, and with port 2 asking
+every second cycle the engine wins in the cycles between. That run passes with the earlier pointer rule as well. The
+effect of an absent requester on the engine's claim bound and on the check against two claims is therefore left to
+the testbench. The lock run has not been tried with port 3 at bank 0.
+
+Ports 1 and 3 may ask a bank in the cycle after they were denied there, which a tile cannot do because its next
+access to that bank carries ``dep`` and is killed. The bound of the fairness runs is therefore not tight for real
+ports.

@@ -326,9 +326,10 @@ requesters just after it won again and again while a port further round waited: 
 and about 2,000 cycles with a port held away by its own loads to banks under test (`Design review
 <design_review.html>`__, L5).
 
-The message model checks these rules with four ports, where a port goes at most 8 cycles without a grant. At full
-size, with nine requesters that may each ask only every second cycle, the bound is two cycles per requester plus two,
-as stated in `Ports and registers, Where requests meet <interface.html#where-requests-meet>`__.
+The message model checks these rules with four ports, some of which keep their waiting bits and stay away, where a port
+goes at most 10 cycles without a grant. At full size, with nine requesters that may each ask only every second cycle,
+the bound is two cycles per requester plus two, as stated in `Ports and registers, Where requests meet
+<interface.html#where-requests-meet>`__.
 
 The busy hint ``xbar_busy[b]`` is registered in the spine. It is set in the cycle after the engine was granted bank b
 or two or more requesters were present at it. The hints only help the predictor, and they are forced to 0 when

@@ -18,7 +18,7 @@ const
   -- and the engine then claims within its own round.
   STAY_AWAY: 10;
   CLAIM_LIMIT: 4;
-  WAIT_LIMIT: 8;
+  WAIT_LIMIT: 10;
   WATCHED_PORT: 0;
 
   -- what each configuration leaves out
@@ -28,11 +28,14 @@ const
   ALL_OPS: !FAIRNESS & !LOCK;
   USE_BIST: !FAIRNESS;
   STREAMS: FAIRNESS | LOCK;
+  STREAMS_ANY_BANK: FAIRNESS;
+  NO_STREAM: NUM_BANKS;
   PASSES: LOCK ? 2 : 1;
 
   -- arbitration, issue and lock rules under test
   KILL_SETS_WAITING: false;
   WAITING_FIRST: true;
+  HOLD_ONCE: true;
   DEP_OLDER_ONLY: true;
   KILL_ENABLED: true;
   LOCK_ENABLED: true;
@@ -43,6 +46,7 @@ type
   port_t: 0..NUM_PORTS-1;
   requester_t: 0..NUM_REQUESTERS-1;
   bank_t: 0..NUM_BANKS-1;
+  stream_t: 0..NUM_BANKS;
   addr_t: 0..NUM_ADDRS-1;
   slot_t: 0..DEPTH-1;
   value_t: 0..2;
@@ -104,6 +108,7 @@ type
   arbiter_t: record
     pointer: requester_t;
     waiting: array [requester_t] of boolean;
+    pointer_held: boolean;
   end;
 
   bist_t: record
@@ -222,13 +227,15 @@ begin
   error "no requester present";
 end;
 
-procedure move_pointer(b: bank_t; winner: requester_t);
+procedure move_pointer(b: bank_t; winner: requester_t; absent: boolean);
 var
   i: requester_t;
 begin
-  if arbiter[b].waiting[arbiter[b].pointer] then
+  if absent & !(HOLD_ONCE & arbiter[b].pointer_held) then
+    arbiter[b].pointer_held := HOLD_ONCE;
     return;
   endif;
+  arbiter[b].pointer_held := false;
 
   for k: 1..NUM_REQUESTERS do
     i := (winner + k) % NUM_REQUESTERS;
@@ -319,6 +326,7 @@ var
   killed: array [port_t] of boolean;
   target: array [port_t] of bank_t;
   winner: requester_t;
+  absent: boolean;
   s: slot_t;
   a: addr_t;
   e: entry_t;
@@ -366,8 +374,10 @@ begin
       endif;
     endif;
 
+    absent := arbiter[b].waiting[arbiter[b].pointer] & !present[arbiter[b].pointer];
     held[b] := bist[b].state = BIST_LOCKED & LOCK_ENABLED;
     if held[b] then
+      arbiter[b].pointer_held := HOLD_ONCE & absent;
       -- lock held: ports denied, engine owns the bank
       for p: port_t do
         if present[p] then
@@ -409,8 +419,10 @@ begin
         endif;
       endfor;
 
-      if present[winner] then
-        move_pointer(b, winner);
+      if !present[winner] then
+        arbiter[b].pointer_held := HOLD_ONCE & absent;
+      else
+        move_pointer(b, winner, absent);
 
         if winner = BIST then
           -- claim: lock the bank and drop its reservations
@@ -674,6 +686,7 @@ startstate
   endfor;
   for b: bank_t do
     arbiter[b].pointer := 0;
+    arbiter[b].pointer_held := false;
     for r: requester_t do
       arbiter[b].waiting[r] := false;
     endfor;
@@ -727,10 +740,11 @@ ruleset b: bank_t do
   endrule;
 endruleset;
 
--- one clock cycle, with port 1 free to ask bank 0 and port 3 bank 1
-ruleset ask1: boolean; ask3: boolean do
+-- one clock cycle, with ports 1 and 3 free to ask a bank
+ruleset ask1: stream_t; ask3: stream_t do
   rule "cycle"
-    STREAMS | (!ask1 & !ask3)
+    (STREAMS | (ask1 = NO_STREAM & ask3 = NO_STREAM))
+    & (ask1 = 0 | ask1 = NO_STREAM) & (STREAMS_ANY_BANK | ask3 = 1 | ask3 = NO_STREAM)
   ==>
   var
     streams: array [port_t] of bank_t;
@@ -741,10 +755,14 @@ ruleset ask1: boolean; ask3: boolean do
       undefine streams[p];
       stream_valid[p] := false;
     endfor;
-    streams[1] := 0;
-    stream_valid[1] := ask1;
-    streams[3] := 1;
-    stream_valid[3] := ask3;
+    stream_valid[1] := ask1 != NO_STREAM;
+    if stream_valid[1] then
+      streams[1] := ask1;
+    endif;
+    stream_valid[3] := ask3 != NO_STREAM;
+    if stream_valid[3] then
+      streams[3] := ask3;
+    endif;
 
     for b: bank_t do
       bank_stage(b);

@@ -27,10 +27,12 @@ is recomputed from the register in every cycle. A ``LOCK_TIMEOUT`` lowered below
 Fix
 ===
 
-After a take-back the engine leaves the bank alone for 64 cycles and then asks for it in every cycle as requester 8.
-Its waiting bit wins it the bank within one round, so it claims again no later than 84 cycles after giving the bank
-up, and every port request waiting when the lock goes off is granted before it asks. The claim runs out when its
-position is at or past the timeout's.
+After a take-back the engine leaves the bank alone for 64 cycles and then asks for it in every cycle as requester 8. Its
+waiting bit wins it the bank within one round, so it claims again no later than 84 cycles after giving the bank up, and
+every port request waiting when the lock goes off is granted before it asks. The claim runs out when its position is at
+or past the timeout's. The arbiter's ``port_waiting`` output is gone. The spine grows from 30,438 to 31,158 cells
+(``make top-cells``), 16 six-bit counters and their compares, and to 31,285 with the arbiters' ``pointer_held``
+below.
 
 The first form of this fix left the 64 cycles out after the end of a run. The message model, given the new rule and a
 start allowed in any cycle after a run, found the case (case G of the Protocol models, L4): a start taken right after
@@ -46,8 +48,7 @@ claim in L + 89 against L + 84, a port waiting at L denied by the next claim, an
 to two banks under test a wait of about 2,000 cycles at a third bank. An absent waiting requester now holds the
 pointer for one cycle only (``pointer_held`` in ``smx_bank_arb``), which keeps the turn of a port that asks every
 second cycle. The review's search of the changed rule gave a worst wait of 14 cycles. Its other findings (L6 to L9)
-were errors of the documents' wording and figures and are corrected there. The arbiter's ``port_waiting`` output is gone. The spine grows from 30,438 to
-31,158 cells (``make top-cells``), 16 six-bit counters and their compares.
+were errors of the documents' wording and figures and are corrected there.
 
 Tests
 =====
@@ -89,6 +90,11 @@ of a start right after a run was run on the first form of the fix and on the fin
      - waiters answered by L + 24, the new claim from L + 64
      - waiters answered 2,576 cycles after L, the new claim in L + 2
      - waiters answered by L + 18, the new claim in L + 64
+   * - banks 1 to 3 under test, port 0 held away from bank 3 by its loads to banks 1 and 2, ports 1 to 3 streaming to
+       bank 3, port 4 with one load to it (previous RTL: the previous arbiter)
+     - port 4's load answered within 27 cycles of its transfer
+     - 2,633 cycles
+     - 13 cycles
    * - the example of Lock timeout, ``LOCK_TIMEOUT`` 3,000, port 2 on bank 4
      - second claim in cycle 3,064, port 2 granted 64 times before it
      - second claim in cycle 3,001, port 2 granted once
@@ -111,9 +117,26 @@ by two claims, and it passes with the rule as built (1,405,065 states, build/mod
 waiting for no port to be waiting, with the 64 cycles after a take-back only, and with a stay-away one cycle shorter
 than the model's each fail.
 
+The message model now has the arbiter's ``pointer_held`` and lets a port keep its waiting bit and stay away in the
+fairness runs. There a port goes at most 10 cycles without a grant with the rule as built, and more than 10 with the
+previous rule 5 (case H, 12 cycles). All five runs pass (build/model-arb): data 6,432,124 states in 110 s, fairness
+2,265,475 and 2,450,331 states in 168 s and 176 s, lock 1,571,764 states in 76 s, issue pipeline 393,497 states in
+18 s.
+
+Not built
+=========
+
+Of the review's cases for L5, only the one with a port held away by its loads to banks under test was built from the
+ports. The 26-cycle wait (a port whose denied load the predictor keeps back for a few cycles), the engine's claim in
+L + 89 and the port denied by a second claim were not reproduced in the bench: in every attempt the port's denied
+load asked again every second cycle, and the engine claimed again in L + 64 to L + 66 with either arbiter. The model's
+lock configuration has too few ports at the engine's bank to show them.
+
 Not run
 =======
 
-The layouts have not been built again from the changed RTL. The top's layout, its sign-off, flat timing, IR per
+The layouts have not been built again from the changed RTL. The committed tile chain, whose RTL did not change, was
+rebuilt into an empty build folder at TILE_THREADS 8 and repeated tile-s17's global route to the figure (-154.7 ps at
+the first global route, -3.1 ps after its swaps, 3 overflowed edges), and its detailed route was stopped unfinished. The top's layout, its sign-off, flat timing, IR per
 placement, the gate-level simulations and the hand-off views recorded in runs/top_closure.rst were made from the
 previous RTL, and they stand for that RTL only until ``make signoff`` rebuilds both levels.

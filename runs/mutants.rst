@@ -16,6 +16,14 @@ passes over all banks and checks that two answers of a lone waiter in consecutiv
 apart. Mutant 110, run alone on the mutated netlist of that draw, now fails run ``lock`` with "bank 10 answered its
 first waiter T + 2 cycles after the claim before", and the bench with no mutant passes.
 
+The arbiters' one-cycle pointer hold moved the draw again. At commit 849d1bc, in a clean checkout (build/fn2), the
+check caught 26 of 30, the same four general survivors, and 19 of 20. The control survivor was mutant 96,
+``segment == 0`` stuck at 1 in ``smx_bist.sv:153``, which makes every access of bank 9's sequencer a write, so the
+bank never reads and never reports a failure. Run ``bist`` injected failures only on banks 0, 1 and 8. It now also
+runs one pass on all 16 banks with ``BIST_INJECT`` at 0xFFFF and requires ``BIST_FAIL`` at 0xFFFF. Mutant 96, run
+alone on the mutated netlist of that draw, fails run ``bist`` with "BIST fail mask fdff, expected ffff", and the
+bench with no mutant passes.
+
 No test against the specification catches the four general survivors. Each was read against the RTL and the
 specification.
 
@@ -25,7 +33,7 @@ specification.
 
    * - mutant
      - why no test catches it
-   * - ``smx_bank_arb.sv:136``, contention part of ``u_arb11.busy`` stuck at 0
+   * - ``smx_bank_arb.sv:144``, contention part of ``u_arb11.busy`` stuck at 0
      - The busy hint reaches the ports only as issue order and grant timing at a contended bank. The specification
        leaves that order free and bounds only the waits, which the waiting bits hold with or without hints. A bound at
        the ports on loads to idle banks behind a contended bank with ``HINT_EN`` set would make it testable; the
@@ -46,8 +54,8 @@ The tile's own draw
 ``signoff run signoff/smx_tile.toml`` draws its own 30 and 20 mutants from the tile's RTL. With the bench of commit
 8419541 it caught 24 of 30 and 14 of 20. Eight survivors sat in the aging allowance of single queue entries (3, 5, 10,
 21 and 22), one in bank 12's busy hint, and one let the second of two quick ring writes to a tile node go missing. Run
-``conflict`` now holds a pair of loads at those queue depths, behind a held load and stores that may not pass it, and checks that
-exactly the oldest AGE_LIMIT + 2 younger loads read before the pair takes every pick. The pair's first AGE_LIMIT is
+``conflict`` now holds a pair of loads at those queue depths, behind a held load and stores that may not pass it, and
+checks that exactly the oldest AGE_LIMIT + 2 younger loads read before the pair takes every pick. The pair's first AGE_LIMIT is
 written in two ring frames back to back, so a core that misses the second frame fails too. The check of the pair at
 entries 0 and 1 is now exact as well. With this bench the draw catches 28 of 30 and 20 of 20, every catch in run
 ``conflict``, which takes 44 us of simulated time instead of 39 us.

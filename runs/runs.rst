@@ -622,6 +622,16 @@ peak.
      - not run
      - 6,014 of 29,296 cells SLVT (20.5%), 64% utilization after the tree
      - tile_closure.rst
+   * - smx_tile: the committed chain rebuilt into an empty build folder at TILE_THREADS 8
+     - smx_tile
+     - global route and its SLVT swaps; the detailed route was started and stopped unfinished
+     - -3.1 (first global route -154.7)
+     - -5.0
+     - -10.4 (SS), -47.6 (FF)
+     - 3
+     - not run
+     - 4,815 um2 of cells, 64% utilization after the tree
+     - bist_lock.rst (Not run)
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
@@ -649,3 +659,8 @@ Found and not yet fixed
   eligible. It is harmless, but it keeps R busy.
 * In a tile's ring node, the ask and ``waiting`` logic has no effect at the ports beyond restoring the configuration
   after a core reset, so its two surviving mutants can only be argued (runs/mutants.rst), not caught.
+* Three of the review's cases for the arbiters' pointer (a 26-cycle wait, the engine's claim in L + 89 and a port
+  denied by a second claim) were not reproduced from the ports, and the message model's lock configuration has too
+  few ports at the engine's bank to show them (bist_lock.rst).
+* In the message model a stay-away of 9 cycles now passes where 10 was derived, so its mutant of 9 is not caught and
+  ``make model-mutants`` fails on it (doc/models.rst).

@@ -2693,6 +2693,9 @@ module smx_tb;
     bist_check(16'hFFFF, 16'h0000, 2);
     bist_check(16'h0000, 16'h0000);
 
+    // a failure injected on every bank
+    bist_check(16'hFFFF, 16'hFFFF);
+
     // a second start and a new pass count while running are both ignored
     bist_start(16'h00FF, 16'h0000);
     cycles(1500);

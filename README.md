@@ -57,6 +57,9 @@ Open:
 - tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share;
 - the top from the current RTL: its layout, sign-off, flat timing, IR per placement, gate-level simulations and
   hand-off views are of the RTL before the BIST lock change;
+- three of the review's cases for the arbiters' pointer are not in the bench, and `make model-mutants` fails on its
+  mutant with a stay-away of 9 cycles, which the changed arbiters no longer need (runs/bist_lock.rst,
+  doc/models.rst);
 - no `make signoff` from a clean checkout has been run: it rebuilds both levels (many hours), so runs/signoff.csv
   has no record.
 
@@ -78,7 +81,7 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
 | about 24,000 cells per tile, 16 to 28 queue entries | 24,469 cells at `QUEUE_DEPTH` 28 | runs/queue_depth.rst |
-| about 19,000 cells of spine logic | 31,158 cells (+64%) | `make top-cells` |
+| about 19,000 cells of spine logic | 31,285 cells (+65%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze) | runs/tile_placement.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
 | SLVT at most 28% of cells | tile 16.3% (4,772 of 29,282 cells, build/tile-s14), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
