@@ -305,9 +305,10 @@ starts at port 0, and in every cycle the arbiter works as follows.
 #. Every present requester that is not granted sets its waiting bit, and the grantee clears its own. An absent
    requester keeps its bit, so a kill sets none.
 #. With the bits so updated, the pointer stays if its requester is waiting, but an absent requester holds it for one
-   cycle only: if the pointer's requester was waiting and absent in the cycle before as well, with the pointer on it,
-   the pointer does not stay for it. Otherwise, after a grant, the pointer moves to the first waiting requester after
-   the grantee, or to the requester after the grantee when none is waiting. Without a grant it stays.
+   cycle only: if the pointer's requester was waiting and absent in the cycle before as well and the pointer did not
+   move in that cycle, the pointer does not stay for it (a move back onto the same requester counts as a move).
+   Otherwise, after a grant, the pointer moves to the first waiting requester after the grantee, or to the requester
+   after the grantee when none is waiting. Without a grant it stays.
 
 The priority for waiting requesters in rule 3 comes from case A of the `Protocol models <models.html>`__. A waiting bit
 that only holds the pointer is not enough. At bank 0, port 1 is denied and the pointer stays on it, but port 1's
