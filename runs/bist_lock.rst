@@ -135,8 +135,29 @@ lock configuration has too few ports at the engine's bank to show them.
 Not run
 =======
 
-The layouts have not been built again from the changed RTL. The committed tile chain, whose RTL did not change, was
-rebuilt into an empty build folder at TILE_THREADS 8 and repeated tile-s17's global route to the figure (-154.7 ps at
-the first global route, -3.1 ps after its swaps, 3 overflowed edges), and its detailed route was stopped unfinished. The top's layout, its sign-off, flat timing, IR per
-placement, the gate-level simulations and the hand-off views recorded in runs/top_closure.rst were made from the
-previous RTL, and they stand for that RTL only until ``make signoff`` rebuilds both levels.
+The layouts have not yet been built again from the changed RTL. The committed tile chain, whose RTL did not change,
+was rebuilt twice into an empty build folder at TILE_THREADS 8 (build/smx_tile), and both times it repeated
+tile-s17's global route exactly: -154.7 ps at the first global route, and -3.1 ps (TNS -5.0) after its swaps, with
+hold -10.4 ps at SS and -47.6 ps at FF and 3 overflowed edges. In the second rebuild the clock tree stage read
++3.3 ps setup and +13.9 ps hold at SS (740 s), and the global-route stage took 6,467 s. The first rebuild's
+detailed route was stopped unfinished by the end of a session. The top's layout,
+its sign-off, flat timing, IR per placement, the gate-level simulations of the final netlists and the hand-off views
+recorded in runs/top_closure.rst were made from the previous RTL, and they stand for that RTL only until
+``make signoff`` rebuilds both levels.
+
+On the synthesized netlists of the current RTL (build/smx_top/synth.v with the tile's synthesized netlist, before
+scan, build/gatesim-synth) the gate-level benches pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make sim-bist``
+     - SIM PASS, every bank passes, status 02 after 35 polls
+   * - ``make sim-four-state``
+     - SIM PASS on the RTL (38 s) and on the netlists (77 s)
+
+The scan shift was not run there, since the synthesized netlists have no chains. ``make model-mutants`` on the
+current model (build/model-s17, 11 min 19 s) caught 13 of its 14 mutants and failed on the listed miss, the
+stay-away of 9 cycles, as doc/models.rst states. ``make top-cells`` counts 31,285 cells for the spine.

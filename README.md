@@ -22,7 +22,8 @@ takes effect, and a waiting port that stays away holds an arbiter's pointer for 
 The change is in `smx_bist`, `smx_bank_arb` and `smx_top` only, so the tile's RTL is unchanged and its figures below
 stand. The top's layout figures below, with flat timing, IR per placement, the gate-level simulations and the
 hand-off views, were made from the RTL before the change and have not been rebuilt from the current RTL; the
-function checks (bench, coverage, mutants) and the top's synthesis are of the current RTL.
+function checks (bench, coverage, mutants), the top's synthesis and the BIST and four-state simulations of the
+synthesized netlists are of the current RTL (runs/bist_lock.rst).
 
 Closed, each at sign-off unless named otherwise:
 
@@ -85,7 +86,7 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze) | runs/tile_placement.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
 | SLVT at most 28% of cells | tile 16.3% (4,772 of 29,282 cells, build/tile-s14), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
-| BIST passes on all 16 banks | passes in RTL simulation of the current RTL; passed on the final netlists of the RTL before the lock change (build/gatesim-s11: top-s11 with tile-s14), where the scan shift through all 45 chains and the four-state simulations passed as well; not run on a netlist of the current RTL | bench run `bist`, `make sim` |
+| BIST passes on all 16 banks | passes in RTL simulation of the current RTL; passed on the final netlists of the RTL before the lock change (build/gatesim-s11: top-s11 with tile-s14), where the scan shift through all 45 chains and the four-state simulations passed as well; on the current RTL it passes on the synthesized netlists (build/gatesim-synth) and has not been run on a final netlist | bench run `bist`, `make sim` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, runs/mutants.rst |
 
