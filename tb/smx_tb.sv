@@ -1051,6 +1051,7 @@ module smx_tb;
 
     foreach (victim_banks[k]) begin
       conflict_stale_waiter(victim_banks[k]);
+      conflict_away_waiter(victim_banks[k]);
       conflict_all_streams(victim_banks[k]);
     end
     conflict_stolen_turn();
@@ -1504,6 +1505,71 @@ module smx_tb;
     end
   endtask
 
+  // Ports 1 to 6 stream one word each of the bank. Port 0, at AGE_LIMIT 15,
+  // sends one load to the bank at a time, each followed by 18 loads to its
+  // other banks. When that load is denied, the predictor keeps it back
+  // behind the younger loads until aging forces it 19 cycles later, so port
+  // 0 keeps its waiting bit and stays away in the meantime. Port 7 sends one
+  // load at a time, and each must be granted within a round of its first ask.
+  task automatic conflict_away_waiter(int bank);
+    int          ring_tag;
+    int          tag;
+    int          count;
+    int          late;
+    longint      worst;
+    longint      worst_accepted;
+    logic [7:0]  status;
+    logic [63:0] data;
+
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, 8'hF1);
+    ring_wait(ring_tag, status);
+    config_settle();
+    for (int p = 1; p <= 6; p++)
+      stream_loads(p, bank, 150);
+
+    // port 0 away behind its own loads
+    stream_on[0] = 1'b1;
+    fork
+      while (stream_on[0]) begin
+        int          away;
+        logic [63:0] away_data;
+        away = issue(0, OP_LOAD, own_addr(0, 0, bank), '0);
+        for (int i = 0; i < 18; i++)
+          void'(issue(0, OP_LOAD, own_addr(0, i % 2, (bank + 1 + i % 15) % NUM_BANKS), '0));
+        wait_result(away, away_data);
+        cycles($urandom_range(4));
+      end
+    join_none
+    cycles(20);
+
+    // port 7 alone in its queue
+    count          = 0;
+    late           = 0;
+    worst          = 0;
+    worst_accepted = 0;
+    while (!port_idle(1) || !port_idle(6)) begin
+      tag = issue(7, OP_LOAD, own_addr(7, count % 2, bank), '0);
+      wait_result(tag, data);
+      count++;
+      if (latency_of(tag) > worst) begin
+        worst          = latency_of(tag);
+        worst_accepted = accept_edge[tag];
+      end
+      if (latency_of(tag) > LOAD_LATENCY + ARB_ROUND)
+        late++;
+      cycles($urandom_range(3));
+    end
+    stream_on[0] = 1'b0;
+    $display("port 0 away from bank %0d: port 7's %0d single loads, the longest %0d cycles", bank, count, worst);
+    if (late != 0)
+      fail($sformatf("port 0 away from bank %0d: %0d of port 7's %0d single loads over %0d cycles, %s %0d in cycle %0d",
+                     bank, late, count, LOAD_LATENCY + ARB_ROUND, "the longest", worst, worst_accepted));
+    wait_idle();
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, TILE_CTRL_RESET);
+    ring_wait(ring_tag, status);
+    config_settle();
+  endtask
+
   // Every port streams one word of the bank, so each one waits between its
   // grants like a victim against seven streams.
   task automatic conflict_all_streams(int bank);
@@ -1904,7 +1970,7 @@ module smx_tb;
   // lock timeouts that cut them, below and above the shortest timeout,
   // ports that keep asking after a take-back, timeouts that fall below the
   // age of a claim, a start right after a run, and a waiting port that
-  // stays away from a bank after its lock.
+  // stays away from a bank after its lock or through a take-back.
   task automatic test_lock();
     stuck_limit = 4 * MARCH_ACCESSES + 2000;
     fill(16'h0F00, 2);
@@ -1920,6 +1986,7 @@ module smx_tb;
     lock_ring_reset(4, 14);
     lock_next_start(2, 6);
     lock_absent_waiter();
+    lock_away_waiter(9, 10, 11);
     lock_every_port(0, 3, 1'b0);
     lock_every_port(3, 3, 1'b1);
     lock_every_port(6, 2, 1'b0);
@@ -2003,6 +2070,134 @@ module smx_tb;
     if (reclaim < lock_off + RECLAIM_MIN || reclaim > lock_off + RECLAIM_MAX)
       fail($sformatf("port 0 held away from bank 3: new claim in cycle L + %0d, expected L + %0d to L + %0d",
                      reclaim - lock_off, RECLAIM_MIN, RECLAIM_MAX));
+    set_lock_timeout(LOCK_TIMEOUT_RESET);
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, TILE_CTRL_RESET);
+    ring_wait(ring_tag, status);
+    config_settle();
+  endtask
+
+  // Bank x is taken back at the end of its second claim, in cycle L, with
+  // port 0 waiting on it and held away by older loads to banks a and b,
+  // whose claims are younger than T. Port 0's load to x is written at
+  // AGE_LIMIT 0 behind two written at AGE_LIMIT 1, so it asks once or twice
+  // before the older two are forced and take R in turn. Port 7 streams one
+  // word of x, so its response gaps time the claims, and it is the port that
+  // waits when the second claim begins. Ports 1 to 5 stream into x from just
+  // before L, a cycle apart, and port 6 has a single load waiting at L. Port
+  // 6 must be granted by L + 20, before the engine asks again, and the engine
+  // must claim x again by L + 84.
+  task automatic lock_away_waiter(int bank, int bank_a, int bank_b);
+    logic [15:0] banks;
+    int          held;
+    int          lone;
+    int          ring_tag;
+    int          tags [$];
+    longint      first_claim;
+    longint      second_claim;
+    longint      lock_off;
+    longint      reclaim;
+    longint      granted;
+    longint      starts [$];
+    longint      lengths [$];
+    logic [7:0]  status;
+    logic [15:0] done;
+    logic [15:0] fails;
+
+    banks = 16'(1 << bank) | 16'(1 << bank_a) | 16'(1 << bank_b);
+    set_lock_timeout(16'd0);
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, 8'h11);
+    ring_wait(ring_tag, status);
+    config_settle();
+    bist_setup(banks, 16'h0000, 3);
+    stream_on[7] = 1'b1;
+    fork
+      stream_bank(7, bank, 0);
+    join_none
+    cycles(50);
+    bist_go();
+
+    // first claim of x, cut at T with port 7 waiting
+    while (edge_count - last_response[7] < 20)
+      @(cycle_done);
+    first_claim = last_response[7] - 3;
+
+    // second claim of x
+    while (edge_count < first_claim + LOCK_TIMEOUT_MIN + RECLAIM_MAX + 20)
+      @(cycle_done);
+    while (edge_count - last_response[7] < 20)
+      @(cycle_done);
+    second_claim = last_response[7] - 3;
+    lock_off     = second_claim + LOCK_TIMEOUT_MIN;
+
+    // banks a and b run on past T until port 1 asks, and are claimed again
+    while (edge_count < first_claim + LOCK_TIMEOUT_MIN + 600)
+      @(cycle_done);
+    void'(issue(1, OP_LOAD, own_addr(1, 0, bank_a), '0));
+    void'(issue(1, OP_LOAD, own_addr(1, 0, bank_b), '0));
+    while (edge_count < first_claim + LOCK_TIMEOUT_MIN + 800)
+      @(cycle_done);
+
+    // port 0 held away
+    void'(issue(0, OP_LOAD, own_addr(0, 0, bank_a), '0));
+    void'(issue(0, OP_LOAD, own_addr(0, 0, bank_b), '0));
+    ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, 8'h01);
+    ring_wait(ring_tag, status);
+    config_settle();
+    held = issue(0, OP_LOAD, own_addr(0, 0, bank), '0);
+
+    // streams and a single load waiting at L
+    while (edge_count < lock_off - 150)
+      @(cycle_done);
+    for (int p = 1; p <= 5; p++) begin
+      stream_on[p] = 1'b1;
+      fork
+        automatic int port = p;
+        begin
+          cycles(port);
+          stream_bank(port, bank, 0);
+        end
+      join_none
+    end
+    lone = issue(6, OP_LOAD, own_addr(6, 0, bank), '0, 1'b0, edge_count + 40);
+    while (edge_count < lock_off + 300)
+      @(cycle_done);
+    for (int p = 1; p <= 5; p++)
+      stream_on[p] = 1'b0;
+
+    bist_wait(bist_limit(), status);
+    stream_on[7] = 1'b0;
+    read_masks(done, fails);
+    if (status !== 8'h02 || done !== banks || fails !== 16'h0000)
+      fail($sformatf("port 0 held away from bank %0d at L: BIST status %h, done %h, fail %h", bank, status, done,
+                     fails));
+    wait_idle();
+    model.bist_finished(banks);
+
+    // the new claim as the first stretch after L without a stream response
+    for (int p = 1; p <= 7; p++)
+      if (p != 6)
+        foreach (stream_tags[p][i])
+          tags.push_back(stream_tags[p][i]);
+    response_gaps(tags, starts, lengths);
+    reclaim = -1;
+    foreach (starts[i])
+      if (reclaim < 0 && starts[i] >= lock_off)
+        reclaim = starts[i] - 3;
+    granted = result_edge[lone] - 4;
+    $display("port 0 held away from bank %0d at L: port 6 granted in L + %0d, new claim in L + %0d, %s L + %0d",
+             bank, granted - lock_off, reclaim - lock_off, "port 0 answered in", result_edge[held] - lock_off);
+    if (accept_edge[lone] + 3 >= lock_off || granted < lock_off)
+      fail($sformatf("port 0 held away from bank %0d at L: port 6's load was not waiting at L (transferred in L + %0d)",
+                     bank, accept_edge[lone] - lock_off));
+    if (result_edge[held] < lock_off + RECLAIM_MAX)
+      fail($sformatf("port 0 held away from bank %0d at L: its load answered already in L + %0d", bank,
+                     result_edge[held] - lock_off));
+    if (granted > lock_off + ARB_ROUND || (reclaim >= 0 && granted >= reclaim))
+      fail($sformatf("port 0 held away from bank %0d at L: port 6 waiting at L granted in L + %0d, %s L + %0d",
+                     bank, granted - lock_off, "bound L + 20 and before the new claim in", reclaim - lock_off));
+    if (reclaim < lock_off + RECLAIM_MIN || reclaim > lock_off + RECLAIM_MAX)
+      fail($sformatf("port 0 held away from bank %0d at L: new claim in L + %0d, expected L + %0d to L + %0d",
+                     bank, reclaim - lock_off, RECLAIM_MIN, RECLAIM_MAX));
     set_lock_timeout(LOCK_TIMEOUT_RESET);
     ring_tag = ring_send(1'b1, 1, REG_TILE_CTRL, TILE_CTRL_RESET);
     ring_wait(ring_tag, status);
