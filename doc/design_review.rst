@@ -251,8 +251,10 @@ same kind of review of the changed lock rule, given only the requirements and th
      - An absent waiting requester holds the pointer for one cycle only, which keeps the turn of a port that asks
        every second cycle. The round of 20 cycles and the lock's bounds built on it then hold.
      - ``lock`` (a port held away from a bank by its loads to two banks under test, and a lone load at that bank
-       within the round), ``model/smx_messages.m`` (fairness configuration, case H). The 26-cycle case and the two
-       lock cases were not built from the ports.
+       within the round; the same port waiting at a take-back, with a single load of another port granted by
+       L + 20 and the new claim by L + 84), ``conflict`` (a port whose denied load the predictor keeps back for 18
+       cycles at a time, and single loads of port 7 within 27 cycles of their transfer),
+       ``model/smx_messages.m`` (fairness configuration, case H)
    * - L6
      - minor
      - Ports and registers said that up to three accesses queued behind a waiting request are granted before the

@@ -99,6 +99,16 @@ of a start right after a run was run on the first form of the fix and on the fin
      - second claim in cycle 3,064, port 2 granted 64 times before it
      - second claim in cycle 3,001, port 2 granted once
      - as stated, and port 2 granted again in cycle 5,624
+   * - ports 1 to 6 streaming bank 5, port 0 away from it for 18 cycles after each denial behind its own
+       younger loads (``AGE_LIMIT`` 15), port 7 with single loads (run ``conflict``, also bank 13)
+     - each of port 7's loads answered within 27 cycles of its transfer
+     - 4 of 63 over, the longest 35 cycles (bank 13 alone, 37)
+     - the longest 17 cycles (bank 13, 19)
+   * - bank 9 taken back at the end of its second claim in cycle L, port 0 waiting and held away by its loads to
+       banks 10 and 11, port 6 with a single load waiting at L, ports 1 to 5 and 7 streaming bank 9
+     - port 6 granted by L + 20 and before the new claim, the new claim by L + 84
+     - port 6 granted in L + 393, new claim in L + 396
+     - port 6 granted in L + 7, new claim in L + 66
 
 The bounds come from Ports and registers. For n loads kept outstanding, each load's first ask follows its older
 load's grant, so its limit from the transfer is 3 cycles to the first ask, T, one round of 20 cycles for each load up
@@ -123,14 +133,32 @@ previous rule 5 (case H, 12 cycles). All five runs pass (build/model-arb): data 
 2,265,475 and 2,450,331 states in 168 s and 176 s, lock 1,571,764 states in 76 s, issue pipeline 393,497 states in
 18 s.
 
-Not built
-=========
+Cases of the review built later
+===============================
 
-Of the review's cases for L5, only the one with a port held away by its loads to banks under test was built from the
-ports. The 26-cycle wait (a port whose denied load the predictor keeps back for a few cycles), the engine's claim in
-L + 89 and the port denied by a second claim were not reproduced in the bench: in every attempt the port's denied
-load asked again every second cycle, and the engine claimed again in L + 64 to L + 66 with either arbiter. The model's
-lock configuration has too few ports at the engine's bank to show them.
+The review's other cases for L5 are now built from the ports as well (build/tb-l5 for the current RTL, and
+build/tb-l5-old for the same bench with ``smx_bank_arb`` from before the change). Our first attempts had failed
+because a denied load that asks again every second cycle never leaves the pointer on an absent requester for more
+than one cycle. Two ways of keeping a waiting port away for longer were needed.
+
+In the ``conflict`` run port 0 sends one load to the bank at a time, each followed by 18 loads to its other banks,
+at ``AGE_LIMIT`` 15. The load is picked while it is alone in the queue and denied, and the busy hint then keeps it
+behind the younger loads until aging forces it, so port 0 stays away for 18 cycles with its waiting bit set. With
+the previous arbiter the pointer stayed on port 0 for that time while ports 1 to 6 won, and port 7 waited 28 cycles
+from its first ask (latency 35), where the round allows 20. The figures were the same with seeds 2 to 7 (33 to 37
+cycles against 17 to 21).
+
+In the ``lock`` run port 0's load to bank 9 is written at ``AGE_LIMIT`` 0 behind two loads to banks 10 and 11
+written at ``AGE_LIMIT`` 1. Being forced, it asks once or twice during bank 9's second claim, and then the two
+older loads are forced too and take R in turn while banks 10 and 11 are in claims younger than T. At the take-back
+in cycle L the pointer rests on port 7, which is served first, and then on port 0. The previous arbiter kept it
+there until the streams on bank 9 were stopped at L + 300, so the single load of port 6 that was waiting at L was
+granted only in L + 393 and the engine claimed again in L + 396. Port 6 was granted before that claim, so the review's
+exact outcome (the waiting port denied by the new claim) was not reproduced, but both bounds fail by a wide margin.
+With the current arbiter port 6 is granted in L + 7 and the engine claims in L + 66, the same with seeds 2 to 7.
+
+The lock run takes 172 us of simulated time, against 161 us before these cases, and 40 s of wall time
+(``limit_us`` is 250). The ``conflict`` run takes 51 us.
 
 Not run
 =======
