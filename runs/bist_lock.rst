@@ -157,8 +157,12 @@ granted only in L + 393 and the engine claimed again in L + 396. Port 6 was gran
 exact outcome (the waiting port denied by the new claim) was not reproduced, but both bounds fail by a wide margin.
 With the current arbiter port 6 is granted in L + 7 and the engine claims in L + 66, the same with seeds 2 to 7.
 
-The lock run takes 172 us of simulated time, against 161 us before these cases, and 40 s of wall time
-(``limit_us`` is 250). The ``conflict`` run takes 51 us.
+The lock run takes 172 us of simulated time, against 161 us before these cases (``limit_us`` is 250), and 22 s of
+wall time in the sign-off bench. The ``conflict`` run takes 51 us. ``make function`` with the new cases
+(build/ci/top_function, 4 jobs) passes its lock, design, bench (16 of 16), coverage (100% of lines and branches)
+and mutants (26 of 30, and 20 of 20 in control logic) checks, with SIGNOFF PARTIAL for the checks that it leaves
+out. Its bench note says that all runs together take 59 s, above the 40 s that keeps gate-level simulation and
+mutants short. The runs were not timed in the sign-off bench before these cases, which add about 2 s of wall time.
 
 Not run
 =======
