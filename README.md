@@ -58,9 +58,8 @@ Open:
 - tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share;
 - the top from the current RTL: its layout, sign-off, flat timing, IR per placement, gate-level simulations and
   hand-off views are of the RTL before the BIST lock change;
-- three of the review's cases for the arbiters' pointer are not in the bench, and `make model-mutants` fails on its
-  mutant with a stay-away of 9 cycles, which the changed arbiters no longer need (runs/bist_lock.rst,
-  doc/models.rst);
+- `make model-mutants` fails on its mutant with a stay-away of 9 cycles, which the changed arbiters no longer need
+  (doc/models.rst);
 - no `make signoff` from a clean checkout has been run: it rebuilds both levels (many hours), so runs/signoff.csv
   has no record.
 
