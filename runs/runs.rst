@@ -659,8 +659,9 @@ Found and not yet fixed
   eligible. It is harmless, but it keeps R busy.
 * In a tile's ring node, the ask and ``waiting`` logic has no effect at the ports beyond restoring the configuration
   after a core reset, so its two surviving mutants can only be argued (runs/mutants.rst), not caught.
-* Three of the review's cases for the arbiters' pointer (a 26-cycle wait, the engine's claim in L + 89 and a port
-  denied by a second claim) were not reproduced from the ports, and the message model's lock configuration has too
-  few ports at the engine's bank to show them (bist_lock.rst).
+* Of the review's three cases for the arbiters' pointer that are now built from the ports, the third did not come
+  out as the review's cycle model gave it: on the previous arbiter the port waiting at the take-back was granted just
+  before the engine's new claim (L + 393 against L + 396), not denied by it, though both bounds failed
+  (bist_lock.rst).
 * In the message model a stay-away of 9 cycles now passes where 10 was derived, so its mutant of 9 is not caught and
   ``make model-mutants`` fails on it (doc/models.rst).
