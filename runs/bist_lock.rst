@@ -172,7 +172,19 @@ was rebuilt twice into an empty build folder at TILE_THREADS 8 (build/smx_tile),
 tile-s17's global route exactly: -154.7 ps at the first global route, and -3.1 ps (TNS -5.0) after its swaps, with
 hold -10.4 ps at SS and -47.6 ps at FF and 3 overflowed edges. In the second rebuild the clock tree stage read
 +3.3 ps setup and +13.9 ps hold at SS (740 s), and the global-route stage took 6,467 s. The first rebuild's
-detailed route was stopped unfinished by the end of a session. The top's layout,
+detailed route was stopped unfinished by the end of a session. The second rebuild's route, run again whole from its
+global route, took 19,071 s at 8 threads (part of it beside a CI run) and repeated tile-s13's route round for round,
+ending with 3 violations at its 34-round cap. Its swap stage (``make tile-eco``, 144 s) repeated tile-s13's exactly:
+
+.. code-block:: text
+
+   stage                          setup WNS / TNS at SS       hold WNS SS / FF     SLVT
+   extracted route                -110.1 / -4,315.9 ps        -23.1 / -53.0 ps
+   failing paths (807 swaps)      -76.4 / -1,278.6 ps         -23.1 / -53.0 ps     4,497 of 28,327
+   DSP request valid (12 swaps)   -76.4 / -1,278.6 ps                              4,509 of 28,327
+
+The whole reroute of ``make tile-eco2`` was started next and stopped unfinished by the end of the session, so the
+tile has no final database from the current chain yet. The top's layout,
 its sign-off, flat timing, IR per placement, the gate-level simulations of the final netlists and the hand-off views
 recorded in runs/top_closure.rst were made from the previous RTL, and they stand for that RTL only until
 ``make signoff`` rebuilds both levels.
