@@ -632,6 +632,26 @@ peak.
      - not run
      - 4,815 um2 of cells, 64% utilization after the tree
      - bist_lock.rst (Not run)
+   * - top-p19, first run: the current RTL's top on trial views of the tile rebuild's swapped route
+     - smx_top
+     - global route, stopped by its overflow check (FLW-0140)
+     - -353.4 (placement +11.8)
+     - -31,882.5
+     - -67.2
+     - 62 edges after repair, 158 in all, at the keep-out's south corners
+     - not run
+     - 79,646 um2, 57% after placement
+     - top_closure.rst
+   * - top-p19, second run: the same with a cell-free halo around the keep-out
+     - smx_top
+     - global route
+     - -160.9 (placement +2.3)
+     - -22,519.2
+     - -42.1
+     - 0
+     - not run
+     - 79,654 um2, 57% after placement
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

@@ -439,6 +439,19 @@ foreach level {1 2 3 4 5 6 7} {
 }
 utl::info FLW 104 [format "keep-out %.3f %.3f %.3f %.3f um" {*}$keepout]
 
+# keep-out halo
+# No cell within 2.16 um of its east and west edges or 1.08 um of its north
+# and south edges. With cells abutting it, the global route overflowed 62
+# edges at its two south corners, most of them gcells that the obstruction
+# covers in part or in whole, and the routes of the earlier floorplan kept
+# an M2 spacing from an abutting cell's pin to the obstruction to the end.
+set keepout_halo_x 2.16
+set keepout_halo_y 1.08
+set halo_box [list [expr {$keepout_x1 - $keepout_halo_x}] [expr {$keepout_y1 - $keepout_halo_y}] \
+  [expr {$keepout_x2 + $keepout_halo_x}] [expr {$keepout_y2 + $keepout_halo_y}]]
+odb::dbBlockage_create $block {*}[lmap value $halo_box {dbu $value}]
+cut_rows_at {*}$halo_box
+
 # routing channel
 # No cell between the two SRAM rows of a group, where the bank wires leave
 # for the spine core over the only free horizontal layers.
