@@ -600,6 +600,8 @@ centre line. Its centre is at (235, 138) um, so it covers x = 222.5 to 247.5 um 
 below the north row. The floorplan script makes it a placement blockage and a routing blockage on M1 to M7, and the
 crossbar wires route around it. The tiles beside it are ``u_tile1`` and ``u_tile2``. In the built floorplan the keep-out lies at x = 232.7 to
 257.8 um and y = 118.3 to 143.7 um, under ``u_tile1`` and above ``u_tile5``, so those two are the tiles beside it.
+No cell is placed within 2.16 um of its east and west edges or 1.08 um of its north and south edges. Without that
+halo the return select's cells were placed against it, and the global route overflowed at its south corners.
 
 Pins and layers
 ---------------
