@@ -5,7 +5,9 @@ include flow/smx_tile/rtl.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 TILE_BUILD   ?= build/smx_tile
-TILE_THREADS ?= 6
+# Every stage of the final tile ran at 8 threads, and the router does not repeat
+# its result at another count
+TILE_THREADS ?= 8
 TILE_SDC     ?= constraints/smx_tile.sdc
 
 TILE_RTL      := $(call smx_tile_rtl,.)
