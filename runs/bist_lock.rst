@@ -167,7 +167,8 @@ mutants short. The runs were not timed in the sign-off bench before these cases,
 Not run
 =======
 
-The layouts have not yet been built again from the changed RTL. The committed tile chain, whose RTL did not change,
+The tile's layout has been built again from the committed chain, and the top's has not yet been built from the
+changed RTL. The committed tile chain, whose RTL did not change,
 was rebuilt twice into an empty build folder at TILE_THREADS 8 (build/smx_tile), and both times it repeated
 tile-s17's global route exactly: -154.7 ps at the first global route, and -3.1 ps (TNS -5.0) after its swaps, with
 hold -10.4 ps at SS and -47.6 ps at FF and 3 overflowed edges. In the second rebuild the clock tree stage read
@@ -183,8 +184,23 @@ ending with 3 violations at its 34-round cap. Its swap stage (``make tile-eco``,
    failing paths (807 swaps)      -76.4 / -1,278.6 ps         -23.1 / -53.0 ps     4,497 of 28,327
    DSP request valid (12 swaps)   -76.4 / -1,278.6 ps                              4,509 of 28,327
 
-The whole reroute of ``make tile-eco2`` was started next and stopped unfinished by the end of the session, so the
-tile has no final database from the current chain yet. The top's layout,
+``make tile-final`` then ran the rest of the chain at 8 threads. ``make tile-eco2`` sized the same cells and added the
+same buffers as in tile-s14 (the failing paths from -76.4 to -41.8 ps on the estimate, 919 hold buffers, 4,135 nets
+touched), and its whole reroute took 4 h 7 min (peak 27.8 GB, the stage 15,538 s) but did not repeat tile-s14's,
+which ran at 11 threads. ``make tile-eco3`` swapped 225 cells on the new extraction:
+
+.. code-block:: text
+
+   after the reroute                tile rebuild (8 threads)          tile-s14 (11 threads)
+   router violations by round       48,359 20,277 ... 4 ... 3 (cap)   48,791 ... 6 (cap)
+   setup at SS before the swaps     -141.1 / -6,330.6 ps              -118.1 / -6,118 ps
+   setup at SS after the swaps      -107.3 / -3,430.6 ps              -57.2 / -1,255 ps
+   hold SS / FF after the swaps     -7.8 / -30.2 ps                   -14.5 / -36.7 ps
+   SLVT                             4,733 of 29,282 (16.2%)
+
+These are the flow's own estimates on the extraction. The tile's database, GDS and views (``final.odb``,
+``final.gds``, the LEF and one Liberty model per corner) are built from it, and its tile views are the ones that the
+top now uses. ``TILE_THREADS`` now defaults to 8, so that a plain ``make`` repeats this tile. The top's layout,
 its sign-off, flat timing, IR per placement, the gate-level simulations of the final netlists and the hand-off views
 recorded in runs/top_closure.rst were made from the previous RTL, and they stand for that RTL only until
 ``make signoff`` rebuilds both levels.
