@@ -200,7 +200,27 @@ which ran at 11 threads. ``make tile-eco3`` swapped 225 cells on the new extract
 
 These are the flow's own estimates on the extraction. The tile's database, GDS and views (``final.odb``,
 ``final.gds``, the LEF and one Liberty model per corner) are built from it, and its tile views are the ones that the
-top now uses. ``TILE_THREADS`` now defaults to 8, so that a plain ``make`` repeats this tile. The top's layout,
+top now uses. ``TILE_THREADS`` now defaults to 8, so that a plain ``make`` repeats this tile. ``signoff run
+signoff/smx_tile.toml --only parasitics,slack,electrical,lvs,routing -j 4 --out build/signoff-tile-s19`` judged it:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 813 s
+   OPEN  slack        34 of 45 items passed, 815 s
+         fail setup/func/SS: -0.10725 ns, u_issue.grant_entry[16]$_SDFF_PN0_/QN to u_issue.issue_tag[1]$_DFF_P_/D;
+              86 of 12047 endpoints miss
+         fail hold/func/SS: -0.017596 ns, xbar_rsp_data[8] to u_rob.return_data[8]$_DFF_P_/D; 34 endpoints
+         fail hold/func/FF: -0.035767 ns, xbar_rsp_data[6] to u_rob.return_data[6]$_DFF_P_/D; 64 endpoints
+   OPEN  electrical   10 of 19 items passed, 807 s
+         fail slew/func/SS: 96 pins over; worst u_conflict_pred.written[14]$_SDFF_PN0_/SE 0.4979 ns (at most 0.32)
+   OPEN  routing      3 of 7 items passed, 992 s
+         fail shorts: 2 shorts: _04194_ to net2475 on M2 at 66.519 13.923 um, _20756_ to net2669 on M4 at 66.303 15.324 um
+   OPEN  lvs          6 of 7 items passed, 132 s
+
+Against tile-s14, hold is better by 6 ps at each corner and the route's violations are three as before, at the
+band's strap vias near x = 66 um, but setup misses by 50 ps more and 49 more pins are over the slew limit at SS, most
+of them scan enables. Clocks, IR, DRC, power and the checks before the layout were not run on the rebuild. The
+pending rows carry both tiles' figures. The top's layout,
 its sign-off, flat timing, IR per placement, the gate-level simulations of the final netlists and the hand-off views
 recorded in runs/top_closure.rst were made from the previous RTL, and they stand for that RTL only until
 ``make signoff`` rebuilds both levels.

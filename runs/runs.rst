@@ -632,6 +632,16 @@ peak.
      - not run
      - 4,815 um2 of cells, 64% utilization after the tree
      - bist_lock.rst (Not run)
+   * - smx_tile: the committed chain rebuilt at TILE_THREADS 8, to the final database and views, sign-off s19
+     - smx_tile
+     - ECO (tile-eco2 reroute, tile-eco3 swaps), GDS, views; sign-off (parasitics, slack, electrical, lvs, routing)
+     - -107.3 (before the swaps -141.1)
+     - -3,430.6
+     - -17.6 (SS), -35.8 (FF)
+     - -
+     - 3 (router, at the 34-round cap): two shorts, one M3 spacing to VSS
+     - 4,733 of 29,282 cells SLVT (16.2%); 96 slew pins at SS
+     - bist_lock.rst (Not run)
    * - top-p19, first run: the current RTL's top on trial views of the tile rebuild's swapped route
      - smx_top
      - global route, stopped by its overflow check (FLW-0140)
