@@ -19,8 +19,12 @@ final databases were build/tile-s14 (the tile after `make tile-eco3`) and build/
 Since those layouts the spine's BIST lock and bank arbiters have changed (runs/bist_lock.rst): after giving a bank up
 the engine stays away for 64 cycles and then asks for it like a port, a lock timeout lowered under a running claim
 takes effect, and a waiting port that stays away holds an arbiter's pointer for one cycle only.
-The change is in `smx_bist`, `smx_bank_arb` and `smx_top` only, so the tile's RTL is unchanged and its figures below
-stand. The top's layout figures below, with flat timing, IR per placement, the gate-level simulations and the
+The change is in `smx_bist`, `smx_bank_arb` and `smx_top` only, so the tile's RTL is unchanged. The tile has since been
+rebuilt from the committed chain at 8 threads to its final database and views (build/smx_tile, build/signoff-tile-s19).
+Its reroute did not repeat tile-s14's, and it misses setup by 107.3 ps where tile-s14 missed by 57.2 ps; its figures
+are given below beside tile-s14's. The top is being rebuilt on that tile's views from the current RTL, with a cell-free
+halo around the keep-out that the first global route of the current RTL needed (runs/top_closure.rst). The top's layout
+figures below, with flat timing, IR per placement, the gate-level simulations and the
 hand-off views, were made from the RTL before the change and have not been rebuilt from the current RTL; the
 function checks (bench, coverage, mutants), the top's synthesis and the BIST and four-state simulations of the
 synthesized netlists are of the current RTL (runs/bist_lock.rst).
@@ -41,7 +45,8 @@ Closed, each at sign-off unless named otherwise:
 
 Open:
 
-- tile setup at SS: -57.2 ps on 67 endpoints, between registers (flat: -55.4 ps). Most of it is wire delay on a few
+- tile setup at SS: -107.3 ps on 86 endpoints on the rebuilt tile (build/signoff-tile-s19); the best routed tile,
+  tile-s14, missed by -57.2 ps on 67 endpoints, between registers (flat: -55.4 ps), and its database is not kept. Most of it is wire delay on a few
   long nets that the route makes; three repairs after the route (sizing, swaps, and buffers on the measured long
   wires with the return trunk split, `make tile-eco4`, build/tile-s16) were each undone by the whole reroute that
   they need (tile-s16: -141.3 ps, with hold cured and one route violation). A route from a resistance-aware global
@@ -52,9 +57,12 @@ Open:
   the route (build/tile-s18a, hold -35.2 ps at SS); the fitted wire from placement on gained 126 ps at global route
   but overflowed 92 edges and sent the return gate's root net round the queue (build/tile-s18b), so the next
   step is the clock trunks routed first and that placement's overflow relieved (runs/tile_closure.rst);
-- tile hold against the tile SDC's budget for the crossbar's response data, -41.8 ps at FF (met flat, +0.7 ps);
-- tile slew: 47 pins at SS; clock-pin slew 65.5 ps at TT on 3 of 5,997 pins;
-- tile routing and LVS: three M2 shorts and three M3 spacings to VSS beside the band's strap vias;
+- tile hold against the tile SDC's budget for the crossbar's response data, -35.8 ps at FF on the rebuilt tile
+  (tile-s14: -41.8 ps, met flat at +0.7 ps);
+- tile slew: 96 pins at SS on the rebuilt tile (tile-s14: 47); clock-pin slew 65.5 ps at TT on 3 of 5,997 pins
+  (tile-s14, not run on the rebuild);
+- tile routing and LVS: two shorts and one M3 spacing to VSS beside the band's strap vias on the rebuilt tile
+  (tile-s14: three M2 shorts and three M3 spacings);
 - tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share;
 - the top from the current RTL: its layout, sign-off, flat timing, IR per placement, gate-level simulations and
   hand-off views are of the RTL before the BIST lock change;
@@ -74,8 +82,8 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -57.2 ps at sign-off on 67 endpoints (build/signoff-tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -24.0 ps at SS and -41.8 ps at FF against its SDC's budget for the crossbar's response data (build/signoff-tile-s14) | runs/top_closure.rst, runs/tile_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -107.3 ps at sign-off on 86 endpoints (rebuilt tile, build/signoff-tile-s19), best -57.2 ps on 67 endpoints (build/signoff-tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -17.6 ps at SS and -35.8 ps at FF against its SDC's budget for the crossbar's response data (rebuilt tile, build/signoff-tile-s19; tile-s14: -24.0 and -41.8 ps) | runs/top_closure.rst, runs/tile_closure.rst |
 | tile IR drop within its share of 0.4% | 0.488% (VDD) and 0.501% (VSS) at 1 x at sign-off (build/signoff-tile-s14b), in two strips of the band's thinned strap vias | runs/tile_closure.rst |
 | static IR drop at most 3% at 1.25 x peak power | every tile placement 1.40 to 1.86% (VDD) and 1.37 to 1.84% (VSS), the spine's own worst 1.78% against its 2.5% share (`make ir-per-placement`, build/sta-s11 on top-s11 and tile-s14, tiles 9.403 mW, SRAMs at their Liberty power plus 2 mW); the top's sign-off drop at 1 x: VDD 1.648%, VSS 1.529% (build/signoff-s9c) | doc/integration.rst, runs/top_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
@@ -84,7 +92,7 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 | about 19,000 cells of spine logic | 31,285 cells (+65%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze) | runs/tile_placement.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
-| SLVT at most 28% of cells | tile 16.3% (4,772 of 29,282 cells, build/tile-s14), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
+| SLVT at most 28% of cells | tile 16.2% (4,733 of 29,282 cells, the rebuilt tile's swap stage; tile-s14 16.3%), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
 | BIST passes on all 16 banks | passes in RTL simulation of the current RTL; passed on the final netlists of the RTL before the lock change (build/gatesim-s11: top-s11 with tile-s14), where the scan shift through all 45 chains and the four-state simulations passed as well; on the current RTL it passes on the synthesized netlists (build/gatesim-synth) and has not been run on a final netlist | bench run `bist`, `make sim` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, runs/mutants.rst |
