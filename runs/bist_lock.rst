@@ -220,7 +220,9 @@ signoff/smx_tile.toml --only parasitics,slack,electrical,lvs,routing -j 4 --out 
 Against tile-s14, hold is better by 6 ps at each corner and the route's violations are three as before, at the
 band's strap vias near x = 66 um, but setup misses by 50 ps more and 49 more pins are over the slew limit at SS,
 the worst of them 19 scan enables at up to 497.9 ps. Clocks, IR, DRC, power and the checks before the layout were not
-run on the rebuild. The pending rows carry both tiles' figures. The top's layout, its sign-off, flat timing, IR per placement, the gate-level simulations of the final netlists and the hand-off views
+run on the rebuild. The pending rows carry both tiles' figures. ``make sim-scan-tile SIM_BUILD=build/gatesim-s19``
+shifted through all five chains of the rebuilt tile's final netlist (four of 1,487 flops on ``clk``, one of 39 on
+``ring_clk``) and passed. The top's layout, its sign-off, flat timing, IR per placement, the gate-level simulations of the final netlists and the hand-off views
 recorded in runs/top_closure.rst were made from the previous RTL, and they stand for that RTL only until
 ``make signoff`` rebuilds both levels.
 
