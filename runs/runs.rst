@@ -662,6 +662,16 @@ peak.
      - not run
      - 79,654 um2, 57% after placement
      - top_closure.rst
+   * - smx_top: the current RTL's top on the rebuilt tile's views (make top-gds), with the keep-out halo
+     - smx_top
+     - global route (the detailed route started)
+     - -204.4 (placement +3.0, clock tree +0.5)
+     - -34,568.3
+     - -38.3 (+14.9 after the clock tree)
+     - 0
+     - not run
+     - 79,652 um2, 57% after placement
+     - top_closure.rst
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
