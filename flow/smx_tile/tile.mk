@@ -5,9 +5,9 @@ include flow/smx_tile/rtl.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 TILE_BUILD   ?= build/smx_tile
-# Every stage of the final tile ran at 8 threads, and the router does not repeat
-# its result at another count
-TILE_THREADS ?= 8
+# The detailed router's result depends on its thread count, so the count is
+# fixed: a stage repeats its result only at the same count.
+TILE_THREADS ?= 12
 TILE_SDC     ?= constraints/smx_tile.sdc
 
 TILE_RTL      := $(call smx_tile_rtl,.)

@@ -3,7 +3,9 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_BUILD   ?= build/smx_top
-TOP_THREADS ?= 6
+# The detailed router's result depends on its thread count, so the count is
+# fixed: a stage repeats its result only at the same count.
+TOP_THREADS ?= 12
 TOP_SDC     ?= constraints/smx_top.sdc
 TILE_BUILD  ?= build/smx_tile
 

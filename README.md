@@ -11,30 +11,35 @@ crossbars. A register ring on its own 100 MHz clock sets arbitration and the loc
 
 ## Status: release 1.0 not made, the design is not signed off
 
-Both levels were routed to GDS, and the hand-off views were built from the final databases (`make handoff`), but
-`signoff run` does not pass at either level, so release 1.0 has not been made and no `--release` run was made. The
-final databases were build/tile-s14 (the tile after `make tile-eco3`) and build/top-s11 (the top after
-`make top-eco6`, with tile-s14's layout and views). Every miss stands in signoff/pending with its figure and cause.
+`signoff run` has passed at neither level, so release 1.0 has not been made and no `--release` run was made. The
+current RTL has no finished layout.
 
-Since those layouts the spine's BIST lock and bank arbiters have changed (runs/bist_lock.rst): after giving a bank up
-the engine stays away for 64 cycles and then asks for it like a port, a lock timeout lowered under a running claim
-takes effect, and a waiting port that stays away holds an arbiter's pointer for one cycle only.
-The change is in `smx_bist`, `smx_bank_arb` and `smx_top` only, so the tile's RTL is unchanged. The tile has since been
-rebuilt from the committed chain at 8 threads to its final database and views (build/smx_tile, build/signoff-tile-s19).
-Its reroute did not repeat tile-s14's, and it misses setup by 107.3 ps where tile-s14 missed by 57.2 ps; its figures
-are given below beside tile-s14's. The top is being rebuilt on that tile's views from the current RTL, with a cell-free
-halo around the keep-out that the first global route of the current RTL needed (runs/top_closure.rst). The top's layout
-figures below, with flat timing, IR per placement, the gate-level simulations and the
-hand-off views, were made from the RTL before the change and have not been rebuilt from the current RTL; the
-function checks (bench, coverage, mutants), the top's synthesis and the BIST and four-state simulations of the
-synthesized netlists are of the current RTL (runs/bist_lock.rst).
+The last layout finished to GDS, with its sign-off, flat timing, IR per placement, gate-level simulations and hand-off
+views, is top-s11 on tile-s14, recorded at commit 29b39f4. It is of the RTL before the mend of the spine's BIST lock
+(`smx_bist`, `smx_bank_arb` and `smx_top`; runs/bist_lock.rst), and it still holds the three faults that the mend
+removes:
 
-Closed, each at sign-off unless named otherwise:
+- a BIST run never finishes while two ports keep asking for a bank under test;
+- a claim already older than a lowered lock timeout, or than the default after a ring reset, is not taken back, so a
+  waiting port is held off until the run's last grant;
+- after a take-back the engine claims the bank again ahead of the same port's next access, so that port gets one
+  access per claim for the whole run.
+
+Its databases are no longer at hand; its figures below are from the records at that commit.
+
+Of the current RTL, the function checks (bench, coverage, mutants), both levels' synthesis and the BIST and
+four-state simulations of the synthesized netlists pass (runs/bist_lock.rst). The tile's RTL did not change with the
+mend. Its layout is built by the committed chain (`make tile-final`, then `make top-gds` for the top, both at 12
+threads); the one tile built from the current chain to its final database, at 8 threads (build/signoff-tile-s19),
+missed setup at SS by 107.3 ps on 86 endpoints with 96 slew pins over the limit, against tile-s14's 57.2 ps on 67
+endpoints and 47 pins.
+
+Met on the last finished layout (top-s11 on tile-s14, RTL before the mend), each at sign-off unless named otherwise:
 
 - top: setup and hold in every mode and corner (+7.4 ps setup at SS, +11.1 ps hold at FF), slew, capacitance and
-  fanout, LVS and parasitics (build/signoff-s11 on top-s11 with tile-s14's views), routing with no violation
-  (build/signoff-s11-routing), DRC on the 297 of 1,485 windows that the command draws (build/signoff-s11-drc); power (183.6 mW), static IR (1.648% on VDD at 1 x, within the top's 2% share) and
-  clocks (build/signoff-s9c on top-s9, whose routing top-s11 keeps);
+  fanout, LVS and parasitics (build/signoff-s11), routing with no violation (build/signoff-s11-routing), DRC on the
+  297 of 1,485 windows that the command draws (build/signoff-s11-drc); power (183.6 mW), static IR (1.648% on VDD at
+  1 x, within the top's 2% share) and clocks (build/signoff-s9c on top-s9, whose routing top-s11 keeps);
 - flat timing across both levels: hold met in every mode at SS and FF, setup through every tile pin met
   (build/sta-s10);
 - static IR at every tile placement within 3% at 1.25 x peak, worst 1.86% (build/sta-s11), and the spine's cells
@@ -45,31 +50,21 @@ Closed, each at sign-off unless named otherwise:
 
 Open:
 
-- tile setup at SS: -107.3 ps on 86 endpoints on the rebuilt tile (build/signoff-tile-s19); the best routed tile,
-  tile-s14, missed by -57.2 ps on 67 endpoints, between registers (flat: -55.4 ps), and its database is not kept. Most of it is wire delay on a few
-  long nets that the route makes; three repairs after the route (sizing, swaps, and buffers on the measured long
-  wires with the return trunk split, `make tile-eco4`, build/tile-s16) were each undone by the whole reroute that
-  they need (tile-s16: -141.3 ps, with hold cured and one route violation). A route from a resistance-aware global
-  route (build/tile-s17b, rebuilt from the committed chain) kept setup (-71.8 ps after the swaps) and cut hold at FF
-  to -33.6 ps before any ECO; its wires on the 60 worst paths read 198.6 ps against 128.7 ps estimated at global
-  route. With wire RC fitted to that extraction (flow/smx_tile/layer_rc.tcl, scripts/layer_rc_fit.py) the global
-  route read the next route 36 ps pessimistic instead of 100 ps optimistic, and swaps on it left -61.8 ps after
-  the route (build/tile-s18a, hold -35.2 ps at SS); the fitted wire from placement on gained 126 ps at global route
-  but overflowed 92 edges and sent the return gate's root net round the queue (build/tile-s18b), so the next
-  step is the clock trunks routed first and that placement's overflow relieved (runs/tile_closure.rst);
-- tile hold against the tile SDC's budget for the crossbar's response data, -35.8 ps at FF on the rebuilt tile
-  (tile-s14: -41.8 ps, met flat at +0.7 ps);
-- tile slew: 96 pins at SS on the rebuilt tile (tile-s14: 47); clock-pin slew 65.5 ps at TT on 3 of 5,997 pins
-  (tile-s14, not run on the rebuild);
-- tile routing and LVS: two shorts and one M3 spacing to VSS beside the band's strap vias on the rebuilt tile
-  (tile-s14: three M2 shorts and three M3 spacings);
-- tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share;
-- the top from the current RTL: its layout, sign-off, flat timing, IR per placement, gate-level simulations and
-  hand-off views are of the RTL before the BIST lock change;
+- the current RTL's layout at both levels, and on it sign-off, flat timing, IR per placement, the gate-level
+  simulations of the final netlists and the hand-off views;
+- tile setup at SS: -57.2 ps on 67 endpoints on tile-s14, -107.3 ps on 86 on the rebuild at 8 threads, between
+  registers. Most of it is wire delay on a few long nets that the detailed route makes and the global route does not
+  foresee; the repairs after the route and at global route tried so far did not recover it (runs/tile_closure.rst);
+- tile hold against the tile SDC's budget for the crossbar's response data: -41.8 ps at FF on tile-s14 (met flat at
+  +0.7 ps), -35.8 ps on the rebuild;
+- tile slew: 47 pins at SS on tile-s14, 96 on the rebuild; clock-pin slew 65.5 ps at TT on 3 of 5,997 pins
+  (tile-s14);
+- tile routing and LVS: shorts and M3 spacings to VSS beside the band's strap vias (tile-s14: three M2 shorts and
+  three M3 spacings; the rebuild: two shorts and one spacing);
+- tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share (tile-s14);
 - `make model-mutants` fails on its mutant with a stay-away of 9 cycles, which the changed arbiters no longer need
   (doc/models.rst);
-- no `make signoff` from a clean checkout has been run: it rebuilds both levels (many hours), so runs/signoff.csv
-  has no record.
+- no `make signoff` from a clean checkout has been run, so runs/signoff.csv has no record.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the test or run for each finding is in
@@ -115,6 +110,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
 | `make tile-eco` to `make tile-eco5`, `make top-eco` to `make top-eco6` | repair on a level's extracted routing: on the tile SLVT swaps (clock-tree trunks, then failing paths), then in `tile-eco2` setup sizing, hold and slew repair with the whole tile routed again, and swaps once more in `tile-eco3`, which gives the final database; `tile-eco4` (buffers on long wires, repeaters on the return gate's trunk, cells moved off the route's violations, whole reroute) and `tile-eco5` (swaps) are defined but not in the chain, and were run on tile-s14's database at commit 2540d61 (build/tile-s16, runs/tile_closure.rst); on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges and the whole top routed again, and in `top-eco6`, which gives the final database, SLVT swaps for slew |
+| `make tile-layer-rc`, `TILE_RC`, `TILE_GROUTE` | wire RC per layer fitted to a routed tile's extraction, and the trial settings of the tile's estimates and global route that read it; outside the chain, run at commit 608dae3 (build/tile-s17b, build/tile-s18a and b, runs/tile_closure.rst) |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make sim`, `make sim-cases` | scan shift through every chain, four-state simulation after reset and BIST on the routed netlists, and their bad cases |
