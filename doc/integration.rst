@@ -9,15 +9,19 @@ bumps on M9 over the whole outline, and a keep-out of 25 x 25 um in the middle o
 sensor and process monitor. The behaviour of the ports is specified in `Ports and registers <interface.html>`__ and
 the design in the `chromis-smx specification <plan.html>`__.
 
-The block is not signed off. The views come from the final databases, the tile after ``make tile-eco3``
-(``build/tile-s14``) and the top after ``make top-eco6`` (``build/top-s11``). The top meets setup and hold in every
-mode and corner at sign-off on the tile's views, and its LVS, parasitics, power, IR and clocks pass; flat timing
-across both levels meets hold everywhere and setup at every tile pin. The tile misses setup by 57.2 ps at SS between
-its own registers, hold against its budget for the crossbar's response data by 41.8 ps at FF (met in the flat
-timing), its slew limit on 47 pins, its clock-pin slew on 3 pins and its IR share (0.501% against 0.4%), and its
-route leaves three shorts beside the band's strap vias (``signoff run`` on each level, runs/tile_closure.rst,
-runs/top_closure.rst). The views handed off today serve floorplanning, pin and bump planning and timing at the
-block's boundary; the tile's inside is not closed.
+The block is not signed off. The views come from the last finished databases, the tile after ``make tile-eco3``
+(``build/tile-s14``) and the top after ``make top-eco6`` (``build/top-s11``), recorded at commit 29b39f4. Both are of
+the RTL before the mend of the spine's BIST claim and lock timeout, so the netlist and GDS built from them still hold
+the three faults that the mend removes: a BIST run never finishes while two ports keep asking for a bank under test, a
+claim already older than a lowered lock timeout is not taken back, and after a take-back the engine claims the bank
+again ahead of the same port's next access (runs/bist_lock.rst). No layout of the current RTL is finished. The top
+meets setup and hold in every mode and corner at sign-off on the tile's views, and its LVS, parasitics, power, IR and
+clocks pass; flat timing across both levels meets hold everywhere and setup at every tile pin. The tile misses setup
+by 57.2 ps at SS between its own registers, hold against its budget for the crossbar's response data by 41.8 ps at FF
+(met in the flat timing), its slew limit on 47 pins, its clock-pin slew on 3 pins and its IR share (0.501% against
+0.4%), and its route leaves three shorts beside the band's strap vias (``signoff run`` on each level,
+runs/tile_closure.rst, runs/top_closure.rst). The views handed off today serve floorplanning, pin and bump planning
+and timing at the block's boundary; the tile's inside is not closed.
 
 
 Outline and pins
