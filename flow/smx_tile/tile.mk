@@ -165,9 +165,11 @@ TILE_ECO2 = ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_SLEW_UPSIZE=288 \
 $(eval $(call tile_eco_stage,eco2,8_eco))
 
 # Setup swaps again on the extracted whole reroute of the hold and slew
-# stage, which moves no wire.
+# stage, which moves no wire. The reroute lengthens wires that the slew
+# repair before it had judged, so the drivers of pins over 300 ps (the
+# limit is 320 ps) take SLVT as well, as the top's last pass does.
 TILE_ECO3 = ECO_HOLD_MARGIN=10 ECO_SETUP_SLVT=1 \
-  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_REROUTE=none
+  ECO_SIZE_PORTS=dsp_req_valid ECO_SIZE_SLACK=150 ECO_SLEW_SWAP=300 ECO_REROUTE=none
 
 $(eval $(call tile_eco_stage,eco3,8_eco2))
 

@@ -109,7 +109,7 @@ KLayout, and Debian's `rumur` for `make model`.
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
 | `make top-gds` | the top's clock tree, routing, ECO and GDS on the routed tile's views |
-| `make tile-eco` to `make tile-eco5`, `make top-eco` to `make top-eco6` | repair on a level's extracted routing: on the tile SLVT swaps (clock-tree trunks, then failing paths), then in `tile-eco2` setup sizing, hold and slew repair with the whole tile routed again, and swaps once more in `tile-eco3`, which gives the final database; `tile-eco4` (buffers on long wires, repeaters on the return gate's trunk, cells moved off the route's violations, whole reroute) and `tile-eco5` (swaps) are defined but not in the chain, and were run on tile-s14's database at commit 2540d61 (build/tile-s16, runs/tile_closure.rst); on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges and the whole top routed again, and in `top-eco6`, which gives the final database, SLVT swaps for slew |
+| `make tile-eco` to `make tile-eco5`, `make top-eco` to `make top-eco6` | repair on a level's extracted routing: on the tile SLVT swaps (clock-tree trunks, then failing paths), then in `tile-eco2` setup sizing, hold and slew repair with the whole tile routed again, and SLVT swaps once more in `tile-eco3` for setup and for the drivers of pins over 300 ps of slew, which gives the final database; `tile-eco4` (buffers on long wires, repeaters on the return gate's trunk, cells moved off the route's violations, whole reroute) and `tile-eco5` (swaps) are defined but not in the chain, and were run on tile-s14's database at commit 2540d61 (build/tile-s16, runs/tile_closure.rst); on the top SLVT swaps, larger drivers, slew and hold repair, clock leaf moves, splits with repeaters on their legs, cells moved off the keep-out's edges and the whole top routed again, and in `top-eco6`, which gives the final database, SLVT swaps for slew |
 | `make tile-layer-rc`, `TILE_RC`, `TILE_GROUTE` | wire RC per layer fitted to a routed tile's extraction, and the trial settings of the tile's estimates and global route that read it; outside the chain, run at commit 608dae3 (build/tile-s17b, build/tile-s18a and b, runs/tile_closure.rst) |
 | `make handoff`, `make handoff-cases` | the views for chip integration with their manifest and checks (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
