@@ -112,14 +112,6 @@ if {[info exists ::env(ECO_RAIL_FEEDS)]} {
   feed_edge_rails 1.0
 }
 
-# Every repair from here on runs inside an incremental global route, so that
-# the touched and new nets get guides. With the split ahead of the
-# incremental route, six of its sixteen new nets had no guides, the detailed
-# route left them without a wire, and sign-off's LVS found those six open
-# (build/top-s5); with the long-wire buffers ahead of it, one net of tile-s16
-# had no wire after its whole reroute.
-global_route -start_incremental
-
 # drivers on failing paths (flow/common/path_repair.tcl), with a slew limit
 # of 40 ps
 # The top's DSP budgets count from the spine's mean register arrival, and the
@@ -129,17 +121,31 @@ global_route -start_incremental
 if {[info exists ::env(ECO_SIZE_PORTS)]} {
   size_up_paths "paths from $::env(ECO_SIZE_PORTS)" $::env(ECO_SIZE_SLACK) 40 -from [get_ports $::env(ECO_SIZE_PORTS)]
 }
-# long wires on the failing paths (flow/common/path_repair.tcl): ECO_WIRE_DELAY
-# is the wire delay in ps at which a net on a failing path gets a buffer
-if {[info exists ::env(ECO_WIRE_DELAY)]} {
-  buffer_long_wires 0 $::env(ECO_WIRE_DELAY) BUFx12f_ASAP7_75t_SL
-  report_stage_timing ${stage}_wires {SS FF} $build/reports
-}
 # ECO_SIZE_FAILING is the slack target in ps: a whole reroute moves every
 # wire, so the sized paths are given a margin over the extracted estimate.
 if {[info exists ::env(ECO_SIZE_FAILING)]} {
   size_up_paths "failing setup paths" $::env(ECO_SIZE_FAILING) 40
   report_stage_timing ${stage}_sized {SS FF} $build/reports
+}
+
+# Every repair from here on runs inside an incremental global route, so that
+# the touched and new nets get guides. With the split ahead of the
+# incremental route, six of its sixteen new nets had no guides, the detailed
+# route left them without a wire, and sign-off's LVS found those six open
+# (build/top-s5); with the long-wire buffers ahead of it, one net of tile-s16
+# had no wire after its whole reroute. The sizing above makes no net, so the
+# nets it touches keep their guides. With the sizing inside the incremental
+# route, the tile's whole reroute after the same repair came out at -141.1 ps
+# at SS before the swaps and -107.3 ps after them, against -118.1 and
+# -57.2 ps with it outside (tile-s14); the detailed route itself repeats its
+# result at any thread count.
+global_route -start_incremental
+
+# long wires on the failing paths (flow/common/path_repair.tcl): ECO_WIRE_DELAY
+# is the wire delay in ps at which a net on a failing path gets a buffer
+if {[info exists ::env(ECO_WIRE_DELAY)]} {
+  buffer_long_wires 0 $::env(ECO_WIRE_DELAY) BUFx12f_ASAP7_75t_SL
+  report_stage_timing ${stage}_wires {SS FF} $build/reports
 }
 
 # clock leaves far from their registers

@@ -3,8 +3,7 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_BUILD   ?= build/smx_top
-# The detailed router's result depends on its thread count, so the count is
-# fixed: a stage repeats its result only at the same count.
+# Every stage runs at this thread count, which is part of each stage's inputs.
 TOP_THREADS ?= 12
 TOP_SDC     ?= constraints/smx_top.sdc
 TILE_BUILD  ?= build/smx_tile
