@@ -200,7 +200,7 @@ which ran at 11 threads. ``make tile-eco3`` swapped 225 cells on the new extract
 
 These are the flow's own estimates on the extraction. The tile's database, GDS and views (``final.odb``,
 ``final.gds``, the LEF and one Liberty model per corner) are built from it, and its tile views are the ones that the
-top now uses. ``TILE_THREADS`` now defaults to 8, so that a plain ``make`` repeats this tile. ``signoff run
+top now uses. ``TILE_THREADS`` was then set to 8 by default, so that a plain ``make`` would repeat this tile. ``signoff run
 signoff/smx_tile.toml --only parasitics,slack,electrical,lvs,routing -j 4 --out build/signoff-tile-s19`` judged it:
 
 .. code-block:: text
@@ -242,3 +242,29 @@ scan, build/gatesim-synth) the gate-level benches pass:
 The scan shift was not run there, since the synthesized netlists have no chains. ``make model-mutants`` on the
 current model (build/model-s17, 11 min 19 s) caught 13 of its 14 mutants and failed on the listed miss, the
 stay-away of 9 cycles, as doc/models.rst states. ``make top-cells`` counts 31,285 cells for the spine.
+
+The build folder was empty again at the next pass, and the tile was built from the committed chain at
+``TILE_THREADS`` 12 (``make tile-final``, build/smx_tile). Every stage through the swap stage repeated the rebuild at
+8 threads, and tile-s13, to the figure:
+
+.. code-block:: text
+
+   stage                          12 threads                                 8 threads, and tile-s13 at 11
+   clock tree (549 s)             setup +3.3 ps, hold +13.9 ps at SS         the same
+   global route (2,898 s)         -154.7 ps first, -3.1 ps after the swaps   the same
+   route (8,960 s, 22.4 GB)       45,895 violations after the first round,   the same, round for round
+                                  3 at the 34-round cap
+   swap stage (130 s)             -110.1 ps on the extraction, -76.4 ps      the same
+                                  after 807 swaps
+
+The route therefore repeats its result at 8, 11 and 12 threads, and the thread count does not explain why the
+rebuild's whole reroute in ``make tile-eco2`` did not repeat tile-s14's. The one change in that stage since tile-s14
+is that its setup sizing had been moved inside the incremental global route, so that the nets of the 251 resized
+cells were routed globally again ahead of the whole reroute. The sizing now runs ahead of the incremental global
+route again, as it did for tile-s14; the repairs that make nets stay inside it. ``make tile-eco2`` then resized the
+same 3 cells on the paths from ``dsp_req_valid`` and 248 on the failing paths (-76.4 to -41.8 ps on the estimate),
+added 36 slew buffers, resized 39 drivers and added 919 hold buffers, touching 4,135 nets, and its whole reroute
+ended its first round with 48,791 violations, tile-s14's figure (the rebuild at 8 threads: 48,359). The last swap
+stage (``make tile-eco3``) now also swaps to SLVT the drivers of pins over 300 ps of slew, since the reroute lengthens
+wires after the slew repair. The reroute was still running when this record was written, so the tile's final
+figures, its sign-off and everything of the top are not yet measured.

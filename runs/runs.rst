@@ -672,6 +672,18 @@ peak.
      - not run
      - 79,652 um2, 57% after placement
      - top_closure.rst
+   * - smx_tile: the committed chain rebuilt at TILE_THREADS 12 into an empty build folder
+     - smx_tile
+     - route and swap stage; ``make tile-eco2`` with the sizing ahead of the incremental global route (its reroute
+       unfinished)
+     - -76.4 (extracted route -110.1, before it -3.1 after the global-route swaps)
+     - -1,278.6
+     - -23.1 (SS), -53.0 (FF)
+     - -
+     - 3 (router, at the 34-round cap)
+     - 4,509 of 28,327 cells SLVT; every figure as at 8 threads; the reroute's first round 48,791 violations, as in
+       tile-s14
+     - bist_lock.rst (Not run)
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.
