@@ -264,7 +264,19 @@ cells were routed globally again ahead of the whole reroute. The sizing now runs
 route again, as it did for tile-s14; the repairs that make nets stay inside it. ``make tile-eco2`` then resized the
 same 3 cells on the paths from ``dsp_req_valid`` and 248 on the failing paths (-76.4 to -41.8 ps on the estimate),
 added 36 slew buffers, resized 39 drivers and added 919 hold buffers, touching 4,135 nets, and its whole reroute
-ended its first round with 48,791 violations, tile-s14's figure (the rebuild at 8 threads: 48,359). The last swap
-stage (``make tile-eco3``) now also swaps to SLVT the drivers of pins over 300 ps of slew, since the reroute lengthens
-wires after the slew repair. The reroute was still running when this record was written, so the tile's final
-figures, its sign-off and everything of the top are not yet measured.
+ended its first round with 48,791 violations, tile-s14's figure (the rebuild at 8 threads: 48,359). It then
+ended, as tile-s14's did, with 6 violations from round 23 to the 34-round cap (5,719 s for the
+stage). The last swap stage (``make tile-eco3``) now also swaps to SLVT the drivers of pins over 300 ps of slew,
+since the reroute lengthens wires after the slew repair:
+
+.. code-block:: text
+
+   after the reroute                12 threads, sizing ahead          tile-s14         rebuild, sizing inside
+   setup at SS before the swaps     -118.1 / -6,118.2 ps              -118.1 / -6,118  -141.1 / -6,330.6 ps
+   setup at SS after the swaps      -57.2 / -1,254.8 ps (264 swaps)   -57.2 / -1,255   -107.3 / -3,430.6 ps
+   hold SS / FF after the swaps     -14.5 / -36.7 ps                  -14.5 / -36.7    -7.8 / -30.2 ps
+   slew drivers over 300 ps         8 of 14 swapped to SLVT           not swapped      not swapped
+   SLVT                             4,772 of 29,282 (16.3%)           16.3%            16.2%
+
+These are the flow's own estimates on the extraction; the slew swaps moved no setup or hold figure. The tile's
+sign-off on this database and everything of the top had not been run when this record was written.

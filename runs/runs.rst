@@ -674,15 +674,16 @@ peak.
      - top_closure.rst
    * - smx_tile: the committed chain rebuilt at TILE_THREADS 12 into an empty build folder
      - smx_tile
-     - route and swap stage; ``make tile-eco2`` with the sizing ahead of the incremental global route (its reroute
-       unfinished)
-     - -76.4 (extracted route -110.1, before it -3.1 after the global-route swaps)
-     - -1,278.6
-     - -23.1 (SS), -53.0 (FF)
+     - route and swap stage (every figure as at 8 threads: -110.1 extracted, -76.4 after 807 swaps); ``make
+       tile-eco2`` with the sizing ahead of the incremental global route, ``make tile-eco3`` with slew swaps, GDS,
+       views
+     - -57.2 (reroute before the swaps -118.1)
+     - -1,254.8
+     - -14.5 (SS), -36.7 (FF)
      - -
-     - 3 (router, at the 34-round cap)
-     - 4,509 of 28,327 cells SLVT; every figure as at 8 threads; the reroute's first round 48,791 violations, as in
-       tile-s14
+     - 6 (router, from round 23 to the 34-round cap)
+     - 4,772 of 29,282 cells SLVT (16.3%); tile-s14's reroute and swaps repeated; 8 of 14 drivers of pins over
+       300 ps swapped; flow's own extraction, sign-off not yet read
      - bist_lock.rst (Not run)
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated

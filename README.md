@@ -30,12 +30,12 @@ Its databases are no longer at hand; its figures below are from the records at t
 Of the current RTL, the function checks (bench, coverage, mutants), both levels' synthesis and the BIST and four-state
 simulations of the synthesized netlists pass (runs/bist_lock.rst). The tile's RTL did not change with the mend. Its
 layout is built by the committed chain (`make tile-final`, then `make top-gds` for the top, both at 12 threads). The
-tile's route and first swap stage repeated their results exactly at 8, 11 and 12 threads. The one tile of the current
-RTL built to its final database (build/signoff-tile-s19) missed setup at SS by 107.3 ps on 86 endpoints with 96 slew
-pins over the limit, against tile-s14's 57.2 ps on 67 endpoints and 47 pins; its hold and slew stage (`make
-tile-eco2`) sized the failing paths inside the incremental global route, where tile-s14's sized them ahead of it. The
-stage sizes ahead of it again, and its reroute on the 12-thread rebuild ended its first round as tile-s14's did
-(48,791 violations) but has not finished, so neither level of the current RTL has final figures.
+tile's route repeats its result exactly at 8, 11 and 12 threads. With the hold and slew stage (`make tile-eco2`)
+sizing the failing paths ahead of the incremental global route again, as for tile-s14, the tile rebuilt at 12 threads
+repeated tile-s14's reroute and reads setup -57.2 ps at SS after its last swaps on the flow's own extraction
+(runs/bist_lock.rst); the rebuild before that change, with the sizing inside the incremental route, read -107.3 ps at
+sign-off with 96 slew pins over the limit (build/signoff-tile-s19). The top of the current RTL has not been laid out
+on it yet, so neither level of the current RTL has sign-off figures.
 
 Met on the last finished layout (top-s11 on tile-s14, RTL before the mend), each at sign-off unless named otherwise:
 
