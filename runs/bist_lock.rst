@@ -278,5 +278,25 @@ since the reroute lengthens wires after the slew repair:
    slew drivers over 300 ps         8 of 14 swapped to SLVT           not swapped      not swapped
    SLVT                             4,772 of 29,282 (16.3%)           16.3%            16.2%
 
-These are the flow's own estimates on the extraction; the slew swaps moved no setup or hold figure. The tile's
-sign-off on this database and everything of the top had not been run when this record was written.
+These are the flow's own estimates on the extraction; the slew swaps moved no setup or hold figure. ``signoff run
+signoff/smx_tile.toml --only parasitics,slack,electrical,routing -j 4 --out build/signoff-tile-s20`` judged the final
+database:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 384 s
+   OPEN  slack        34 of 45 items passed, 384 s
+         fail setup/func/SS: -0.057214 ns, u_conflict_pred.denied_bank[0]$_DFF_P_/QN to u_issue.issue_tag[1]$_DFF_P_/D;
+              67 of 12047 endpoints miss
+         fail hold/func/SS: -0.024025 ns, xbar_rsp_data[8] to u_rob.return_data[8]$_DFF_P_/D; 56 endpoints
+         fail hold/func/FF: -0.04182 ns, xbar_rsp_data[6] to u_rob.return_data[6]$_DFF_P_/D; 64 endpoints
+   OPEN  electrical   10 of 19 items passed, 380 s
+         fail slew/func/SS: 47 pins over; worst u_conflict_pred.written[14]$_SDFF_PN0_/SE 0.4127 ns (at most 0.32)
+         fail slew/func/TT: 58 pins over; fail slew/func/FF: 71 pins over
+   OPEN  routing      3 of 6 items passed, 428 s
+         fail shorts: 3 shorts on M2 at 66.465 13.887, 76.824 17.199 and 77.067 16.317 um; 3 M3 spacings to VSS
+
+Setup, hold and the route's violations are tile-s14's to the figure; the slew pins at SS are as many as on tile-s14
+(47), the worst 18 ps lower (412.7 against 430.8 ps). Clocks, IR, DRC, LVS, power and the checks before the layout
+were not run on it. The top's ``make top-gds`` on these views had built its floorplan, grid and scan stages when
+this record was written; the top's placement, route, ECO stages and GDS, and everything after them, were not run.

@@ -683,7 +683,8 @@ peak.
      - -
      - 6 (router, from round 23 to the 34-round cap)
      - 4,772 of 29,282 cells SLVT (16.3%); tile-s14's reroute and swaps repeated; 8 of 14 drivers of pins over
-       300 ps swapped; flow's own extraction, sign-off not yet read
+       300 ps swapped; sign-off s20: setup -57.2 ps on 67 endpoints, hold -24.0 (SS) / -41.8 (FF), 47 slew pins at
+       SS, three shorts and three spacings, as tile-s14
      - bist_lock.rst (Not run)
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated

@@ -29,13 +29,13 @@ Its databases are no longer at hand; its figures below are from the records at t
 
 Of the current RTL, the function checks (bench, coverage, mutants), both levels' synthesis and the BIST and four-state
 simulations of the synthesized netlists pass (runs/bist_lock.rst). The tile's RTL did not change with the mend. Its
-layout is built by the committed chain (`make tile-final`, then `make top-gds` for the top, both at 12 threads). The
-tile's route repeats its result exactly at 8, 11 and 12 threads. With the hold and slew stage (`make tile-eco2`)
-sizing the failing paths ahead of the incremental global route again, as for tile-s14, the tile rebuilt at 12 threads
-repeated tile-s14's reroute and reads setup -57.2 ps at SS after its last swaps on the flow's own extraction
-(runs/bist_lock.rst); the rebuild before that change, with the sizing inside the incremental route, read -107.3 ps at
-sign-off with 96 slew pins over the limit (build/signoff-tile-s19). The top of the current RTL has not been laid out
-on it yet, so neither level of the current RTL has sign-off figures.
+layout is built by the committed chain (`make tile-final`, then `make top-gds` for the top, both at 12 threads); the
+tile's route repeats its result exactly at 8, 11 and 12 threads. The tile of the current chain (build/smx_tile,
+sign-off build/signoff-tile-s20) repeats tile-s14: setup -57.2 ps at SS on 67 endpoints, hold -41.8 ps at FF, 47 slew
+pins at SS (worst 412.7 ps), three shorts and three spacings. An earlier rebuild, whose hold and slew stage (`make
+tile-eco2`) sized the failing paths inside the incremental global route, missed setup by 107.3 ps with 96 slew pins
+(build/signoff-tile-s19); the stage sizes ahead of it again, as for tile-s14. The top of the current RTL has not been
+laid out on this tile yet, so the top has no figures of the current RTL after synthesis.
 
 Met on the last finished layout (top-s11 on tile-s14, RTL before the mend), each at sign-off unless named otherwise:
 
@@ -55,16 +55,15 @@ Open:
 
 - the current RTL's layout at both levels, and on it sign-off, flat timing, IR per placement, the gate-level
   simulations of the final netlists and the hand-off views;
-- tile setup at SS: -57.2 ps on 67 endpoints on tile-s14, -107.3 ps on 86 on the rebuild at 8 threads, between
-  registers. Most of it is wire delay on a few long nets that the detailed route makes and the global route does not
-  foresee; the repairs after the route and at global route tried so far did not recover it (runs/tile_closure.rst);
-- tile hold against the tile SDC's budget for the crossbar's response data: -41.8 ps at FF on tile-s14 (met flat at
-  +0.7 ps), -35.8 ps on the rebuild;
-- tile slew: 47 pins at SS on tile-s14, 96 on the rebuild; clock-pin slew 65.5 ps at TT on 3 of 5,997 pins
-  (tile-s14);
-- tile routing and LVS: shorts and M3 spacings to VSS beside the band's strap vias (tile-s14: three M2 shorts and
-  three M3 spacings; the rebuild: two shorts and one spacing);
-- tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share (tile-s14);
+- tile setup at SS: -57.2 ps on 67 endpoints, between registers (build/signoff-tile-s20, as tile-s14). Most of it is
+  wire delay on a few long nets that the detailed route makes and the global route does not foresee; the repairs
+  after the route and at global route tried so far did not recover it (runs/tile_closure.rst);
+- tile hold against the tile SDC's budget for the crossbar's response data: -41.8 ps at FF (met flat at +0.7 ps on
+  tile-s14's views);
+- tile slew: 47 pins at SS (worst 412.7 ps); clock-pin slew 65.5 ps at TT on 3 of 5,997 pins (tile-s14, not run
+  on build/smx_tile);
+- tile routing and LVS: three M2 shorts and three M3 spacings to VSS beside the band's strap vias;
+- tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share (tile-s14, not run on build/smx_tile);
 - `make model-mutants` fails on its mutant with a stay-away of 9 cycles, which the changed arbiters no longer need
   (doc/models.rst);
 - no `make signoff` from a clean checkout has been run, so runs/signoff.csv has no record.
