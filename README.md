@@ -79,8 +79,8 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -107.3 ps at sign-off on 86 endpoints (rebuilt tile, build/signoff-tile-s19), best -57.2 ps on 67 endpoints (build/signoff-tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -17.6 ps at SS and -35.8 ps at FF against its SDC's budget for the crossbar's response data (rebuilt tile, build/signoff-tile-s19; tile-s14: -24.0 and -41.8 ps) | runs/top_closure.rst, runs/tile_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -57.2 ps at sign-off on 67 endpoints (build/signoff-tile-s20, as tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -24.0 ps at SS and -41.8 ps at FF against its SDC's budget for the crossbar's response data (build/signoff-tile-s20, as tile-s14) | runs/top_closure.rst, runs/tile_closure.rst |
 | tile IR drop within its share of 0.4% | 0.488% (VDD) and 0.501% (VSS) at 1 x at sign-off (build/signoff-tile-s14b), in two strips of the band's thinned strap vias | runs/tile_closure.rst |
 | static IR drop at most 3% at 1.25 x peak power | every tile placement 1.40 to 1.86% (VDD) and 1.37 to 1.84% (VSS), the spine's own worst 1.78% against its 2.5% share (`make ir-per-placement`, build/sta-s11 on top-s11 and tile-s14, tiles 9.403 mW, SRAMs at their Liberty power plus 2 mW); the top's sign-off drop at 1 x: VDD 1.648%, VSS 1.529% (build/signoff-s9c) | doc/integration.rst, runs/top_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
@@ -89,7 +89,7 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 | about 19,000 cells of spine logic | 31,285 cells (+65%) | `make top-cells` |
 | tile utilisation 58% | 58.1% placed (124.848 x 63.720 um die, the outline fixed at RTL freeze) | runs/tile_placement.rst |
 | channels between tiles at most 12 um | 9.936 um | `make layout-targets` on build/tile-s9 and build/top-s7b |
-| SLVT at most 28% of cells | tile 16.2% (4,733 of 29,282 cells, the rebuilt tile's swap stage; tile-s14 16.3%), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
+| SLVT at most 28% of cells | tile 16.3% (4,772 of 29,282 cells, build/smx_tile after `make tile-eco3`, as tile-s14), the spine 15.2% (build/top-s7b, `make layout-targets`) | runs/runs.rst |
 | BIST passes on all 16 banks | passes in RTL simulation of the current RTL; passed on the final netlists of the RTL before the lock change (build/gatesim-s11: top-s11 with tile-s14), where the scan shift through all 45 chains and the four-state simulations passed as well; on the current RTL it passes on the synthesized netlists (build/gatesim-synth) and has not been run on a final netlist | bench run `bist`, `make sim` |
 | line and branch coverage at least 90% | 100% and 100% | `make function` |
 | mutants caught, 26 of 30 and 14 of 20 control | top 26 of 30 and 20 of 20; tile's own draw 28 of 30 and 20 of 20 | `make function`, runs/mutants.rst |
