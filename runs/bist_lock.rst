@@ -298,5 +298,6 @@ database:
 
 Setup, hold and the route's violations are tile-s14's to the figure; the slew pins at SS are as many as on tile-s14
 (47), the worst 18 ps lower (412.7 against 430.8 ps). Clocks, IR, DRC, LVS, power and the checks before the layout
-were not run on it. The top's ``make top-gds`` on these views had built its floorplan, grid and scan stages when
-this record was written; the top's placement, route, ECO stages and GDS, and everything after them, were not run.
+were not run on it. The top's ``make top-gds`` on these views had built its floorplan, grid, scan and placement
+stages (setup +11.3 ps at SS after placement) when this record was written; its clock tree, route, ECO stages and GDS,
+and everything after them, were not run.
