@@ -301,3 +301,46 @@ Setup, hold and the route's violations are tile-s14's to the figure; the slew pi
 were not run on it. The top's ``make top-gds`` on these views had built its floorplan, grid, scan and placement
 stages (setup +11.3 ps at SS after placement) when this record was written; its clock tree, route, ECO stages and GDS,
 and everything after them, were not run.
+
+The build folder was empty once more at the next pass, on a new machine, and ``make tile-final`` at ``TILE_THREADS``
+12 built the tile again in 4 h 31 min. Every stage repeated the previous build to the figure: the clock tree +3.3 ps
+setup and +13.9 ps hold at SS (237 s), the global route -3.1 ps after its swaps (2,329 s), the route 3 violations at
+its cap (7,392 s, peak 22.4 GB), the swap stage -76.4 ps after 807 swaps (76 s), ``make tile-eco2`` 48,791
+violations after the reroute's first round and 6 at the cap (5,470 s), and ``make tile-eco3`` -57.2 ps (TNS
+-1,254.8) with 8 of 14 slew drivers swapped (81 s). ``signoff run signoff/smx_tile.toml -j 3 --out
+build/signoff-tile-s21``, a whole run beside the top's stages, took 42 min and judged the final tile:
+
+.. code-block:: text
+
+   PASS  lock, design, equiv, rtl, bench, coverage, mutants, gatesim, crossings, structure, sdc, constrained,
+         exceptions, placement, size, grid, parasitics, corners, power, drc (36 of 91 windows), goals
+   OPEN  slack        setup -57.2 ps at SS on 67 endpoints; hold -24.0 / -34.1 / -41.8 ps at SS / TT / FF
+   OPEN  electrical   slew: 47 pins at SS (worst 412.7 ps), 58 at TT, 71 at FF
+   OPEN  routing      3 M2 shorts and 3 M3 spacings to VSS at x = 66 to 77 um
+   OPEN  lvs          the same 3 shorts
+   OPEN  clocks       clock-pin slew 65.46 ps at TT on 3 of 5,997 pins (u_issue.issue_tag[0]/CLK), every mode
+   OPEN  ir           VDD 0.488%, VSS 0.501% against 0.4%
+   OPEN  record       runs/signoff.csv has no row
+   SIGNOFF OPEN smx_tile: 21 passed
+
+Clocks and IR are tile-s14's figures, and the tile's power is 9.40 mW. Every item open on the tile is on the pending
+list. The mutants check's two survivors are the tile draw's two listed in runs/mutants.rst (``smx_ring_core.sv:73``
+and ``smx_sync.sv:14``).
+
+``make top-gds`` then ran on these views (build/smx_top, 12 threads):
+
+.. code-block:: text
+
+   stage                          time       setup WNS / TNS at SS       hold WNS at SS
+   placement                      275 s      +11.3 ps
+   clock tree and its repair      1,301 s    -75.0 / -1,313.6 ps         +14.8 ps (4,293 hold buffers)
+   global route                   466 s      -202.7 / -24,039.9 ps       -37.8 ps, overflow 0 after the repair
+
+The clock tree's setup repair left 60 endpoints on the tiles' crossbar response data, the worst into tile 3's
+``xbar_rsp_data[44]``; after the global route the worst paths run from banks 10 and 11's read data into tile 3 and from
+the BIST engine's write data into bank 1. The global-route stage first stopped on its own overflow check: the route
+before the repair overflowed 12 edges and the route after it none, but the router kept the first route's congestion
+markers in the database and wrote the second route's report from them, so the report named the first route's 12
+edges. The stage now removes those markers before the second route. The detailed route started from this global
+route; the ECO stages, the final database, the GDS and everything after them had not run when this record was
+written.

@@ -686,6 +686,17 @@ peak.
        300 ps swapped; sign-off s20: setup -57.2 ps on 67 endpoints, hold -24.0 (SS) / -41.8 (FF), 47 slew pins at
        SS, three shorts and three spacings, as tile-s14
      - bist_lock.rst (Not run)
+   * - smx_tile: the committed chain rebuilt at TILE_THREADS 12 on a new machine, and a whole sign-off run s21
+     - smx_tile
+     - every stage from synthesis to the views (4 h 31 min); ``signoff run`` with every check
+     - -57.2
+     - -1,254.8
+     - -24.0 (SS), -41.8 (FF)
+     - -
+     - 6 (three M2 shorts, three M3 spacings); DRC pass on 36 of 91 windows
+     - every stage's figure as in the previous rebuild; IR VDD 0.488%, VSS 0.501%; clock slew 65.46 ps at TT on 3
+       pins; 47 slew pins at SS; power 9.40 mW; 21 checks pass
+     - bist_lock.rst (Not run)
 
 Cell counts per synthesis are in queue_depth.rst. From the clock tree on, timing includes the tree with propagated
 clocks; the routed tile's row is from the extracted layout.

@@ -32,6 +32,13 @@ estimate_parasitics -global_routing
 # and capacitance are.
 repair_design
 detailed_placement
+# The router keeps the first route's congestion markers in the database and
+# writes the second route's report from them even when that route ends with
+# no overflow, so they go before it.
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -congestion_iterations 10 -congestion_report_file $reports/7_groute_congestion_repaired.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing

@@ -30,12 +30,16 @@ Its databases are no longer at hand; its figures below are from the records at t
 Of the current RTL, the function checks (bench, coverage, mutants), both levels' synthesis and the BIST and four-state
 simulations of the synthesized netlists pass (runs/bist_lock.rst). The tile's RTL did not change with the mend. Its
 layout is built by the committed chain (`make tile-final`, then `make top-gds` for the top, both at 12 threads); the
-tile's route repeats its result exactly at 8, 11 and 12 threads. The tile of the current chain (build/smx_tile,
-sign-off build/signoff-tile-s20) repeats tile-s14: setup -57.2 ps at SS on 67 endpoints, hold -41.8 ps at FF, 47 slew
-pins at SS (worst 412.7 ps), three shorts and three spacings. An earlier rebuild, whose hold and slew stage (`make
+tile's route repeats its result exactly at 8, 11 and 12 threads, and the whole chain repeated itself on a new machine.
+The tile of the current chain (build/smx_tile, whole sign-off run build/signoff-tile-s21) repeats tile-s14: setup
+-57.2 ps at SS on 67 endpoints, hold -41.8 ps at FF, 47 slew pins at SS (worst 412.7 ps), clock-pin slew 65.46 ps at
+TT on 3 pins, static IR 0.488% (VDD) and 0.501% (VSS), three shorts and three spacings; its DRC (on the 36 of 91
+windows that the command draws), power, gate-level simulation, equivalence and every check before the layout pass.
+An earlier rebuild, whose hold and slew stage (`make
 tile-eco2`) sized the failing paths inside the incremental global route, missed setup by 107.3 ps with 96 slew pins
-(build/signoff-tile-s19); the stage sizes ahead of it again, as for tile-s14. The top of the current RTL has not been
-laid out on this tile yet, so the top has no figures of the current RTL after synthesis.
+(build/signoff-tile-s19); the stage sizes ahead of it again, as for tile-s14. The top of the current RTL on this tile
+has been built through its global route (setup -202.7 ps at SS, from bank 10's read data into tile 3, no overflow);
+its detailed route, ECO stages and GDS have not finished, so the top has no sign-off figures of the current RTL.
 
 Met on the last finished layout (top-s11 on tile-s14, RTL before the mend), each at sign-off unless named otherwise:
 
@@ -55,15 +59,14 @@ Open:
 
 - the current RTL's layout at both levels, and on it sign-off, flat timing, IR per placement, the gate-level
   simulations of the final netlists and the hand-off views;
-- tile setup at SS: -57.2 ps on 67 endpoints, between registers (build/signoff-tile-s20, as tile-s14). Most of it is
+- tile setup at SS: -57.2 ps on 67 endpoints, between registers (build/signoff-tile-s21, as tile-s14). Most of it is
   wire delay on a few long nets that the detailed route makes and the global route does not foresee; the repairs
   after the route and at global route tried so far did not recover it (runs/tile_closure.rst);
 - tile hold against the tile SDC's budget for the crossbar's response data: -41.8 ps at FF (met flat at +0.7 ps on
   tile-s14's views);
-- tile slew: 47 pins at SS (worst 412.7 ps); clock-pin slew 65.5 ps at TT on 3 of 5,997 pins (tile-s14, not run
-  on build/smx_tile);
+- tile slew: 47 pins at SS (worst 412.7 ps); clock-pin slew 65.5 ps at TT on 3 of 5,997 pins;
 - tile routing and LVS: three M2 shorts and three M3 spacings to VSS beside the band's strap vias;
-- tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share (tile-s14, not run on build/smx_tile);
+- tile static IR: 0.488% (VDD) and 0.501% (VSS) against its 0.4% share;
 - `make model-mutants` fails on its mutant with a stay-away of 9 cycles, which the changed arbiters no longer need
   (doc/models.rst);
 - no `make signoff` from a clean checkout has been run, so runs/signoff.csv has no record.
@@ -79,9 +82,9 @@ placed tile is at the specification's 58%, and the die is 540.432 x 261.900 um (
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -57.2 ps at sign-off on 67 endpoints (build/signoff-tile-s20, as tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
-| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -24.0 ps at SS and -41.8 ps at FF against its SDC's budget for the crossbar's response data (build/signoff-tile-s20, as tile-s14) | runs/top_closure.rst, runs/tile_closure.rst |
-| tile IR drop within its share of 0.4% | 0.488% (VDD) and 0.501% (VSS) at 1 x at sign-off (build/signoff-tile-s14b), in two strips of the band's thinned strap vias | runs/tile_closure.rst |
+| setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 1.0 GHz | top (RTL before the lock change) +7.4 ps at sign-off on tile-s14's views (build/signoff-s11); tile -57.2 ps at sign-off on 67 endpoints (build/signoff-tile-s21, as tile-s14; first routed tile -255.9 ps); flat -55.4 ps, all inside the tiles, +2.7 ps through a tile pin (build/sta-s10) | runs/top_closure.rst, runs/tile_closure.rst |
+| hold at SS and FF, 10 ps uncertainty | top (RTL before the lock change) met in every mode and corner (+11.1 ps at FF, build/signoff-s11); flat met in every mode (+0.7 ps at FF, build/sta-s10); tile -24.0 ps at SS and -41.8 ps at FF against its SDC's budget for the crossbar's response data (build/signoff-tile-s21, as tile-s14) | runs/top_closure.rst, runs/tile_closure.rst |
+| tile IR drop within its share of 0.4% | 0.488% (VDD) and 0.501% (VSS) at 1 x at sign-off (build/signoff-tile-s21, as tile-s14), in two strips of the band's thinned strap vias | runs/tile_closure.rst |
 | static IR drop at most 3% at 1.25 x peak power | every tile placement 1.40 to 1.86% (VDD) and 1.37 to 1.84% (VSS), the spine's own worst 1.78% against its 2.5% share (`make ir-per-placement`, build/sta-s11 on top-s11 and tile-s14, tiles 9.403 mW, SRAMs at their Liberty power plus 2 mW); the top's sign-off drop at 1 x: VDD 1.648%, VSS 1.529% (build/signoff-s9c) | doc/integration.rst, runs/top_closure.rst |
 | conflict-free throughput 64 GB/s per cluster | 64.0 GB/s | bench run `workload` on RTL |
 | uncontended load latency at most 8 cycles | 7 cycles | bench run `workload` on RTL |
