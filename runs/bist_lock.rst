@@ -331,7 +331,7 @@ and ``smx_sync.sv:14``).
 
 .. code-block:: text
 
-   stage                          time       setup WNS / TNS at SS       hold WNS at SS
+   stage                          time       setup WNS / TNS at SS       hold WNS
    placement                      275 s      +11.3 ps
    clock tree and its repair      1,301 s    -75.0 / -1,313.6 ps         +14.8 ps (4,293 hold buffers)
    global route                   466 s      -202.7 / -24,039.9 ps       -37.8 ps, overflow 0 after the repair
@@ -341,6 +341,8 @@ The clock tree's setup repair left 60 endpoints on the tiles' crossbar response 
 the BIST engine's write data into bank 1. The global-route stage first stopped on its own overflow check: the route
 before the repair overflowed 12 edges and the route after it none, but the router kept the first route's congestion
 markers in the database and wrote the second route's report from them, so the report named the first route's 12
-edges. The stage now removes those markers before the second route. The detailed route started from this global
-route; the ECO stages, the final database, the GDS and everything after them had not run when this record was
-written.
+edges. The stage now removes those markers before the second route. The detailed route (2,533 s, peak 24.4 GB) went
+18,121, 4,015, 3,397, 168, 4 and then no violation. ``make top-eco`` read setup -119.3 ps (TNS -10,018.1) and hold
+-38.1 ps at SS on its extraction, and -72.2 ps after 757 SLVT swaps and 78 resized cells; it added 211 hold buffers
+and 16 slew buffers, moved 29 clock leaf buffers and started its whole reroute. The later ECO stages, the final
+database, the GDS and everything after them had not run when this record was written.
