@@ -344,5 +344,9 @@ markers in the database and wrote the second route's report from them, so the re
 edges. The stage now removes those markers before the second route. The detailed route (2,533 s, peak 24.4 GB) went
 18,121, 4,015, 3,397, 168, 4 and then no violation. ``make top-eco`` read setup -119.3 ps (TNS -10,018.1) and hold
 -38.1 ps at SS on its extraction, and -72.2 ps after 757 SLVT swaps and 78 resized cells; it added 211 hold buffers
-and 16 slew buffers, moved 29 clock leaf buffers and started its whole reroute. The later ECO stages, the final
-database, the GDS and everything after them had not run when this record was written.
+and 16 slew buffers, moved 29 clock leaf buffers, and its whole reroute went 17,661, 4,051, 3,395, 148, 2 and then
+no violation (2,273 s for the stage). ``make top-eco2`` read setup -105.7 ps (TNS -7,395.7) and hold -55.8 ps at SS
+and -70.1 ps at FF on that extraction, -55.0 ps after 800 SLVT swaps (6,716 of 39,333 cells SLVT) and -19.5 ps after
+122 resized cells; it added 37 clock buffers on 12 nets and 2,868 hold buffers, touching 7,529 nets, and started its
+whole reroute. That reroute, the later ECO stages, the final database, the GDS and everything after them had not
+finished when this record was written; the top goes on from ``8_eco.odb``.

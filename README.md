@@ -38,9 +38,10 @@ windows that the command draws), power, gate-level simulation, equivalence and e
 An earlier rebuild, whose hold and slew stage (`make
 tile-eco2`) sized the failing paths inside the incremental global route, missed setup by 107.3 ps with 96 slew pins
 (build/signoff-tile-s19); the stage sizes ahead of it again, as for tile-s14. The top of the current RTL on this tile
-has been built through its detailed route (no violation; setup -119.3 ps at SS on its extraction, -72.2 ps after the
-first ECO stage's swaps); its ECO stages' reroutes, the final database and the GDS have not finished, so the top has
-no sign-off figures of the current RTL.
+has been built through its detailed route and first ECO stage, each rerouted with no violation (setup -105.7 ps at
+SS on the first ECO stage's extraction, -19.5 ps after the second stage's swaps and sizing, on the flow's estimate);
+the second to sixth ECO stages' reroutes, the final database and the GDS have not finished, so the top has no
+sign-off figures of the current RTL.
 
 Met on the last finished layout (top-s11 on tile-s14, RTL before the mend), each at sign-off unless named otherwise:
 
