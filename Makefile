@@ -11,13 +11,14 @@ SIM_JOBS ?= 12
 .PHONY: all ci ci-parts function early early-tile early-top signoff pictures clean
 all: ci
 
-# Continuous integration: the function checks, the tile through placement with the
-# flow's gate, its floorplan check and bad cases, and the early sign-off of both levels.
-# The three chains share no file, so they run side by side.
+# Continuous integration: the function checks, the RTL faults that the bench must
+# catch, the tile through placement with the flow's gate, its floorplan check and bad
+# cases, and the early sign-off of both levels. The four chains share no file, so they
+# run side by side.
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-parts
+	$(MAKE) -j 4 --output-sync=target ci-parts
 
-ci-parts: function tile-ci early-tile early-top
+ci-parts: function bench-cases tile-ci early-tile early-top
 
 # function checks of the RTL and the bench, with coverage
 function:

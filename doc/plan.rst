@@ -903,7 +903,9 @@ models, their sizes, their counterexamples and what they leave out are described
 
 The self-checking testbench of ``smx_top`` is written from this specification and `Ports and registers
 <interface.html>`__ by someone other than the RTL's author, and its scoreboard uses a reference model. The tiles are
-tested where they stand. Every run has a watchdog.
+tested where they stand. Every run has a watchdog, and from the first ring reset on, every run checks at each ring
+edge that ``ring_out_valid`` is low in reset and that ``ring_out_data`` is 0 while ``ring_out_valid`` is low, except
+during a scan shift.
 
 .. list-table::
    :header-rows: 1

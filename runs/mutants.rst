@@ -81,3 +81,23 @@ entries 0 and 1 is now exact as well. With this bench the draw catches 28 of 30 
        the core's copy after the release. A tile node has no command, so the ask has no other use. A run that timed
        40 ring writes to node 1 saw the core act at most 3 ``ring_clk`` cycles after the data beat with and without
        the mutant, and ``TILE_CTRL`` restored after a core reset.
+
+Faults outside the draw
+-----------------------
+
+Each patch tests/cases/bench_*.patch is a one-line RTL fault that the draws did not make and that some run must
+catch. ``make bench-cases``, which is part of ``make ci``, applies each to a copy of the RTL, builds it with the
+bench and requires the run that the patch names to fail with the line that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - fault
+     - what catches it
+   * - ``smx_ring_node.sv:137``, reset value of ``out_data`` 0x01 instead of 0 (bench_ring_reset_data.patch)
+     - Every node resets its forwarded data to 0x01, so ``ring_out_data`` is 0x01 while the ring is in reset and
+       ``ring_out_valid`` is low. The bench compares ``ring_out_data`` with 0 at every ring edge where
+       ``ring_out_valid`` is low, outside a scan shift. A Verilator build of the patched RTL (build/mut) failed all
+       12 runs by 33.5 ns, in the first reset, with "ring_out_data 01 while ring_out_valid is low", and the same
+       bench on the unpatched RTL passed all 12.

@@ -160,3 +160,25 @@ sim-case-sim_bist_%.args: sim-top-bench
 
 .PHONY: sim
 sim: sim-scan sim-four-state sim-bist
+
+# RTL faults that the bench must catch
+# Each case is a patch to the RTL that names, in a line '# run: NAME', the bench
+# run that must fail on it. The patch must apply exactly, and the run passes
+# only on its line BENCH PASS with no ERROR line.
+BENCH_CASE_DIR   = $(SIM_BUILD)/bench_cases/$(basename $(1))
+BENCH_CASE_FILES = scripts/sim/cells_extra.v scripts/sim/fakeram_256x64.sv tb/smx_tb_pkg.sv rtl/*.sv \
+  tb/smx_ref_model.sv tb/smx_tb.sv
+BENCH_VERDICT    = awk '{ print } /^BENCH PASS$$/ { passed = 1 } /^ERROR/ { failed = 1 } END { exit !(passed && !failed) }'
+
+.PHONY: bench-cases
+bench-cases: $(patsubst tests/cases/%,bench-case-%,$(wildcard tests/cases/bench_*.patch))
+
+bench-case-%.patch:
+	rm -rf $(call BENCH_CASE_DIR,$*)
+	mkdir -p $(call BENCH_CASE_DIR,$*)
+	cp -r rtl tb scripts $(call BENCH_CASE_DIR,$*)/
+	patch -s --fuzz=0 -d $(call BENCH_CASE_DIR,$*) -p1 < tests/cases/$*.patch
+	cd $(call BENCH_CASE_DIR,$*) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module smx_tb -Mdir obj $(BENCH_CASE_FILES) > build.log 2>&1 || { tail -n 30 build.log; exit 1; }
+	$(call expect_failure,tests/cases/$*.patch,$(call BENCH_CASE_DIR,$*)/obj/Vsmx_tb \
+	  +test=$$(sed -n 's/^# run: //p' tests/cases/$*.patch) | $(BENCH_VERDICT),$(SIM_BUILD)/cases)

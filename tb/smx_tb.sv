@@ -461,6 +461,9 @@ module smx_tb;
     if (ring_checks && ring_reset_prev && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid %b while the ring is in reset", ring_out_valid));
 
+    if (ring_checks && !shifting && ring_out_valid === 1'b0 && ring_out_data !== 8'h00)
+      fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
+
     if (ring_checks && !ring_reset_prev && !shifting) begin
       if (ring_out_valid === 1'b1) begin
         ring_rx.push_back(ring_out_data);

@@ -110,8 +110,9 @@ KLayout, and Debian's `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, three chains side by side: function checks of the RTL and the bench (lock, design, bench, mutants, coverage), the tile through placement with the flow's gate, its floorplan check and bad cases, and `signoff run --early` on both levels |
+| `make ci` | the test command, four chains side by side: function checks of the RTL and the bench (lock, design, bench, mutants, coverage), the RTL faults that the bench must catch (`make bench-cases`), the tile through placement with the flow's gate, its floorplan check and bad cases, and `signoff run --early` on both levels |
 | `make function` | `signoff run signoff/smx_top.toml --only lock,design,bench,mutants,coverage` (the top's bench covers every module of the tile too) |
+| `make bench-cases` | each patch tests/cases/bench_*.patch applied to a copy of the RTL, built with the bench, and the bench run that it names required to fail with the line that it names |
 | `make tile-place`, `make tile-ci` | the tile from RTL through detailed placement, and its checks |
 | `make tile-final` | the tile's clock tree, routing, extraction, GDS and the views for the top |
 | `make top-place`, `make top-congestion` | top synthesis, floorplan, power grid, scan and placement, and a global route for the congestion map |
@@ -144,4 +145,4 @@ Build results go to `build/`, which is never committed.
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, design review, models |
 | runs/ | run table and records |
-| tests/cases/ | bad inputs that the project's own checks must reject |
+| tests/cases/ | bad inputs that the project's own checks must reject, and RTL faults that the bench must catch |
